@@ -1,0 +1,339 @@
+Nylon-DWC plan
+==============
+
+Nylon-DWC is the depthwise convolution engine of the camera SoC's NPU. It takes a compressed
+activation stream, computes a 3x3 depthwise convolution with bias, ReLU and per-channel int8
+requantization, and sends the result out in the same compressed format. It runs on a 1.188 GHz
+core clock (841.75 ps, eight times the 148.5 MHz pixel clock of 1080p60) and retires one output
+pixel of 16 channels per cycle while every window holds at most three nonzero taps. A dense window
+takes three cycles. The design is built in ASAP7 with OpenROAD-flow-scripts as one top level,
+``nylon_dwc``, holding four placed copies of one hardened partition, ``dwc_part``.
+
+What is seen at the ports and registers is in ``interface.rst``. This document explains how the
+engine works inside, and derives its sizes and margins.
+
+Data flow
+---------
+
+A frame is G groups of 16 channels. Each group is a plane of H rows by W columns, and each
+partition computes one quad (four channels) of it. The data take this path:
+
+#. The **parser** takes ``s_axis`` beats into a two-entry skid buffer. For each token it counts
+   the position of its quad (block, row, group), cuts a zero run at the end of its row, zeroes
+   bytes whose mask bit is clear, and puts the token on the **token bus** with the tags
+   ``row_last`` and ``plane_last``. Before the first token of each plane of quad *q*, it inserts
+   the four coefficient tokens of partition *q*, read from the active coefficient store.
+#. In each partition, the **dispatcher** gives whole rows alternately to two **row decoders**, and
+   coefficient tokens to the lanes. A decoder writes a literal as one bank word and a zero run as
+   one zero word per cycle, so one decoder can write a long run while the other takes the next
+   row.
+#. The five **line-buffer banks** form a ring. Three hold rows y-1, y and y+1 of the output row y
+   being computed, and two fill with the following rows.
+#. The **window gather** reads the three window banks every cycle of a row and forms the 3x3
+   window of each lane. The **mask loop** issues up to three nonzero taps per lane and cycle.
+#. Each of the four **lanes** multiplies, accumulates, adds the bias, applies ReLU and
+   requantizes. The partition returns one 32-bit result (four lanes) per pixel.
+#. The **skew buffer** at the top aligns the four partitions, which may run up to 128 pixels
+   apart, and gives one 16-channel pixel per cycle to the **encoder**, which re-encodes it into
+   tokens through an eight-entry FIFO onto ``m_axis``.
+#. The **AHB slave** holds the geometry and status, packs coefficient words, and hands store
+   writes and the start to the core domain over a four-phase handshake.
+
+Parser and token bus
+--------------------
+
+The parser keeps, for each quad, the block index within the row (0 to W/4-1), the row (0 to H-1)
+and the group (0 to G-1), and a flag that the quad still needs its coefficients. A literal advances
+the block by one. A zero run advances it by ``count + 1``, cut to the blocks left in the row, in
+which case the token goes on with the cut count and FORMAT_ERR is set. The token that reaches the
+end of the row gets ``row_last``, and the one that ends the last row gets ``plane_last``. TLAST is
+compared with ``plane_last``.
+
+At the start of a frame every quad needs coefficients. When the head token belongs to a quad that
+needs them, the parser first reads entries ``16g + 4q + l`` (l = 0 to 3) of the active store, one
+per cycle, and sends them as coefficient tokens with lane *l*. Coefficients therefore travel in
+band, in order with the activations that use them.
+
+The bus is one registered set of wires to all four partitions (kind, data, count, lane and tags)
+with a valid for each partition. It moves one token per cycle, and a partition that cannot take
+its token stalls the bus. The frame order of ``interface.rst`` keeps every partition within one
+row of the others at the input, so a stalled partition always waits for its own window to advance,
+never for input that is stuck behind it.
+
+Partition
+---------
+
+Dispatcher and row decoders
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition takes tokens into a two-entry input FIFO, whose ready comes from its fill level. The
+head token goes:
+
+* if it is a coefficient entry, to the idle set of lane ``tok_lane``, once that set is free (see
+  `Coefficient sets`_);
+* if it starts a row, to the decoder of that row's parity (row *r* of the frame's count to decoder
+  *r* mod 2), once that decoder is idle and a bank is free. The next bank of the ring is then
+  allocated to the row;
+* otherwise to the decoder that holds the row, once it can take another token.
+
+A decoder holds one token and writes one 128-bit word per cycle at block address 0 to W/4-1 of its
+bank: the literal's data, or ``count + 1`` zero words. When the token with ``row_last`` has been
+written, the bank is marked complete. The two decoders write different banks, and a bank is never
+written while it is in the window, so each single-port bank sees at most one access a cycle. Each
+decoder has its own clock gate, enabled while it holds a token.
+
+Bank ring
+~~~~~~~~~
+
+Rows take banks in ring order (0, 1, 2, 3, 4, 0, ...) across rows, planes and frames, so the rows
+of the window are always three consecutive banks. A bank is free, allocated, or complete. Output
+row y can start when row y is complete and row y+1 is complete or lies past the plane (y = H-1).
+Rows -1 and H are padding and are never stored.
+
+Banks are freed in ring order:
+
+* when output row y ends and y is not the plane's last row, the bank of row y-1 (if y >= 1);
+* when the plane's last output row ends, every bank still held by the plane (rows H-2 and H-1, or
+  row 0 alone when H = 1). The first bank of the next plane is the next one in the ring.
+
+Example with H = 8: while output row 5 is computed, rows 4, 5 and 6 are in the window and rows 7
+and 0 (of the next plane) fill the other two banks. When row 7 ends, the banks of rows 6 and 7 are
+freed, and the next plane starts with its rows 0 and 1 already written.
+
+Window gather
+~~~~~~~~~~~~~
+
+Within a row, pixels are taken in column order x = 0 to W-1. The loop state is the column *n* of
+the pixel being issued and the number *r* of loop cycles that it still needs, this cycle included.
+
+**Read policy.** Every cycle of a row the gather reads the three window banks at the block that
+holds column *t* + 1 of the target window *t* = n + 3 - r. In the first cycle of a pixel, *r* is
+taken as 1, because the pixel's own tap count is not yet in a register. Reads past column W-1 and
+reads of padding rows are disabled. The address and enables therefore come only from registers
+(the column counters and the mask registers).
+
+The data are registered one edge after the read, behind the 5:3 rotation mux, in a cache of two
+words per window row, selected by block parity. A new pixel is issued from the cache two cycles
+after the read of its newest block. A pixel's window (columns x-1 to x+1, zero outside the plane)
+spans at most two blocks, and the read target is never more than three columns ahead of the
+oldest column that a waiting pixel needs, so two words per row suffice.
+
+At the start of a row, and after a stall, the gather spends two cycles priming the cache with the
+reads for windows n+1 and n+2 before it issues the first pixel.
+
+**Mask loop.** In a pixel's first cycle each lane takes its nine taps (byte *l* of column x-1+j of
+window row i, tap 3i+j) and their nonzero mask from the cache. Every cycle, each lane picks its
+lowest M = ``MULTS_PER_LANE`` set mask bits, registers their activations and weights as operands,
+and clears them from the mask. The pixel advances when every lane's mask is empty after the
+cycle's issue, so the four lanes move in step, and every pixel spends at least one cycle in the
+loop even with no nonzero tap. The selection of the next three set bits and their clearing is a
+one-cycle loop on the mask register, as the architecture fixes it.
+
+**Stall.** A pixel is issued only when the result FIFO has room for it and for every pixel already
+in the lanes. Otherwise the loop waits, and primes again before the next issue. Nothing after the
+operand registers ever stalls.
+
+Lanes
+~~~~~
+
+Each lane has M = 3 signed 8x8 multipliers. Its pipeline, counted from the edge that registers a
+pixel's first operands (stage O):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Operation
+   * - O
+     - Operands of one issue: up to three activation and weight pairs, with the pixel's first and
+       last flags and its coefficient set.
+   * - P
+     - Three 16-bit products.
+   * - A
+     - ``acc = (first ? bias : acc) + p0 + p1 + p2``, 32 bits, wrapping.
+   * - R1
+     - After the pixel's last issue: ReLU, and the two partial products of the 31-bit value by
+       the low and high bytes of ``scale``.
+   * - R2
+     - Sum of the partial products and the rounding constant (48 bits).
+   * - R3
+     - Shift by 0 to 31 and saturation to 127.
+   * - Port
+     - Result register at the partition port (the head of the result FIFO).
+
+The lane's clock gate is enabled while any stage holds a valid pixel.
+
+Coefficient sets
+~~~~~~~~~~~~~~~~
+
+Each lane holds two coefficient sets (weights, bias, scale, shift), with one set active and a
+pending flag per set. A coefficient token writes the set that is not active and sets its pending
+flag. When a plane's first pixel is issued, every lane makes its pending set the active one. Each
+pixel carries its set's index down the lane, and each stage reads its coefficients by that index.
+
+The idle set is free for a new token only when it is not pending and no pixel in the lane carries
+its index. This matters when a plane has three rows or fewer: the next plane's rows can then all
+arrive before the current plane ends, and the coefficients of the plane after that must wait, or
+they would overwrite the pending set.
+
+Result FIFO
+~~~~~~~~~~~
+
+The result FIFO has 12 entries of 32 bits. Its head register drives ``res_data``. A result written
+into the empty FIFO appears at the port one edge after stage R3, so the FIFO adds no cycle when
+the top keeps up.
+
+Latency
+~~~~~~~
+
+The requirement is at most 12 cycles from the read of a window's last row to the lane result at
+the partition port, for a window of at most three nonzero taps.
+
+We count from the read edge of the window's newest block, in the last read of that block before
+the pixel is issued, to the edge at which the result enters the port register. With the read two
+cycles ahead of the issue and a pixel that spends d cycles in the loop, the stages give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Event
+   * - 0
+     - Bank read of the window's newest block (address and enable at the edge).
+   * - 1
+     - Word in the gather cache.
+   * - 2
+     - First operands registered (O).
+   * - 1 + d
+     - Last operands registered.
+   * - 2 + d
+     - Last products (P).
+   * - 3 + d
+     - Final accumulator (A).
+   * - 4 + d to 6 + d
+     - R1, R2, R3.
+   * - 7 + d
+     - Result in the port register.
+
+So the latency is d + 7. The read policy reads one cycle early only when the previous pixel took
+exactly two cycles, which adds one, so the worst case is d + 8. A window of at most three nonzero
+taps takes one cycle on its own, but its lane waits with the others while another lane holds a
+dense window (d = 3). Its worst case is therefore 11, one under the limit. Cycles in which the
+loop waits for room in the result FIFO come before the read that the pixel uses, so they are not
+counted. An assertion in ``dwc_part`` measures every pixel and fails a run if a window of at most
+three nonzero taps takes more than 12 cycles.
+
+Top units
+---------
+
+Coefficient stores
+~~~~~~~~~~~~~~~~~~
+
+Two 256x128 single-port SRAMs hold one entry per channel. The active store is a core register,
+reset only by ``rst_core_n``, that the start toggles. The parser reads the active store, and the
+core side of the AHB handshake writes the other one, so neither store ever sees a read and a write
+in one cycle.
+
+Skew buffer
+~~~~~~~~~~~
+
+Two 128x64 register files hold pairs of result pixels. Macro 0 serves partitions 0 and 1, macro 1
+partitions 2 and 3. A packing register per partition joins two consecutive pixels into one 64-bit
+word (the even pixel in the low half), written at address {pair index[5:0], partition bit}. The
+two partitions of a macro write on alternate cycles, so each can write one pixel per cycle on
+average. A partition may be 64 pairs (128 pixels) ahead of the slowest one before its
+``res_ready`` falls. Once all four have written pair *p*, the buffer reads address {p, 0} of both
+macros, then {p, 1}, and gives two full pixels to the encoder.
+
+Encoder
+~~~~~~~
+
+The encoder counts the output position (column, row, group) from the frame's geometry, collects
+four pixels into a block, and emits the tokens of each block as ``interface.rst`` orders them, up
+to two a cycle, into an eight-entry token FIFO. One block can close four runs and open four
+literals at once (eight tokens), which the FIFO absorbs while the next block collects. The FIFO
+drives the ``m_axis`` output register. The frame ends when the token that completes the last plane
+has been taken on ``m_axis``.
+
+AHB slave and core control
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB side decodes the address phase, answers register accesses with no wait state, and turns a
+store write to offset 12 or a START into a request with a held payload: kind, channel, 128-bit
+entry, and W, H, G for a start. One request is open at a time. The core side writes the entry
+into the load store, or checks that no frame runs and then swaps the stores, copies the geometry
+and starts. It answers with an acknowledge and a refused flag, which the AHB side turns into OKAY
+or ERROR. The end of a frame is sent back on a second four-phase handshake, which sets
+``IRQ.DONE`` and clears BUSY.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 841.75 ps
+     - Partitions, parser, stores, skew buffer, encoder, core side of the handshakes.
+   * - ``clk_ahb``
+     - 3,367 ps
+     - AHB slave, registers, holding registers, AHB side of the handshakes.
+
+Each reset asserts asynchronously and is released through ``dwc_reset_sync``, which
+``test_mode`` bypasses. Every other flip-flop resets synchronously, because ASAP7's scan flops have
+no asynchronous reset. The partitions take the synchronized core reset as a synchronous input.
+``dwc_clock_gate`` opens while reset is asserted, so gated flops see it. ``s_axis_tready`` and
+``m_axis_tvalid`` are also gated by the raw reset port, so neither stream moves a beat in the
+cycles between the assertion of ``rst_core_n`` and its synchronous effect.
+
+The AHB slave keeps one flop outside reset, which records an address phase that selects the slave
+while the AHB domain is in reset. Its data phase then waits, and gets ERROR once the domain leaves
+reset.
+
+Crossings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - Request and its payload
+     - AHB to core
+     - Four-phase handshake. The request passes a ``dwc_sync``, and the payload is held from before
+       the request rises until the acknowledge is seen.
+   * - Acknowledge, refused flag
+     - core to AHB
+     - ``dwc_sync`` on the acknowledge. The refused flag is held while the acknowledge is high.
+   * - Frame done request and its acknowledge
+     - both
+     - Four-phase handshake, each side through a ``dwc_sync``.
+   * - Core busy, active store, format error, core in reset
+     - core to AHB
+     - ``dwc_sync`` each. Status levels, read by software.
+
+Each side returns to idle after a reset of the other. After a core reset the core side waits for
+the request to be low before it takes a new one, and the AHB side drops a request that meets the
+core reset and answers ERROR. A reset of the AHB side drops its request and its acknowledge, and
+the core side sees both fall as in a normal handshake.
+
+In the SDC each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core period,
+with ``set_false_path -hold``, and the reset ports likewise.
+
+Modes and scan
+--------------
+
+``func`` has ``scan_en`` and ``test_mode`` at 0. ``shift`` has both at 1 and runs both clocks at
+100 MHz. Scan is full: every flip-flop except the reset synchronizers' is a scan flop, placed by
+the flow on the database, and chains are stitched by location within one clock domain. Each
+partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The top has three core chains
+and one AHB chain of its own, and brings all twenty chains to its ports. Every lane's pipeline, the
+coefficient registers and each row decoder have their own clock gate, whose test enable is
+``scan_en``.
