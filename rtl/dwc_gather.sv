@@ -1,0 +1,269 @@
+// Window gather: read policy, bank control, rotation mux, cache and window extraction.
+// Every loop cycle of a row the three window banks are read at the block that holds column
+// t + 1 of the target window t = n + 3 - r, where n is the pixel in the loop and r its remaining
+// loop cycles (taken as 1 in its first cycle). The words land one edge later, behind the 5:3
+// rotation mux, in a cache of two words per window row chosen by block parity, and the pixel
+// issued two cycles after the read takes its 3x3 window from there. A row starts, and every
+// stall for result credit ends, with two priming reads before the first issue.
+module dwc_gather (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [7:0]            blocks_m1,
+
+  // Bank ring
+  input  logic                  row_ready,
+  input  logic [4:0]            centre,
+  input  logic [4:0]            window_banks,
+  input  logic                  top_valid,
+  input  logic                  bottom_valid,
+  input  logic                  plane_first_row,
+  output logic                  row_done,
+
+  // Row decoders
+  input  logic [1:0][4:0]       decoder_bank,
+  input  logic [1:0][7:0]       decoder_address,
+  input  logic [1:0][127:0]     decoder_data,
+
+  // Banks
+  output logic [4:0]            bank_enable,
+  output logic [4:0]            bank_write,
+  output logic [4:0][7:0]       bank_address,
+  output logic [4:0][127:0]     bank_write_data,
+  input  logic [4:0][127:0]     bank_read_data,
+
+  // Mask loops
+  output logic [3:0][71:0]      window_taps,
+  output logic [3:0][8:0]       window_mask,
+  input  logic [3:0]            lane_more_than_one,
+  input  logic [3:0]            lane_more_than_two,
+  input  logic                  credit_available,
+  output logic                  issue,
+  output logic                  issue_first,
+  output logic                  issue_last,
+  output logic                  plane_start,
+
+  // Latency check
+  output logic                  capture_valid,
+  output logic                  capture_parity,
+  output logic                  newest_parity
+);
+
+  typedef enum logic [2:0] {
+    Idle,
+    Prime1,
+    Prime2,
+    Loop,
+    Wait
+  } state_t;
+
+  state_t     state;
+  logic       first;
+  logic [9:0] column;
+  logic [7:0] target_one;
+  logic [7:0] target_two;
+  logic [7:0] target_three;
+  logic [2:0] read_select;
+
+  logic       column_last;
+  logic       column_first;
+  logic       lanes_done;
+  logic       lanes_two_more;
+  logic       stall;
+  logic       advance;
+  logic [7:0] target_next;
+
+  assign column_last  = column == {blocks_m1, 2'b11};
+  assign column_first = column == 10'd0;
+
+  assign lanes_done     = ~|lane_more_than_one;
+  assign lanes_two_more = |lane_more_than_two;
+
+  assign stall       = (state == Loop) & first & ~credit_available;
+  assign issue       = (state == Loop) & ~stall;
+  assign issue_first = issue & first;
+  assign advance     = issue & lanes_done;
+  assign issue_last  = advance;
+  assign row_done    = advance & column_last;
+  assign plane_start = issue_first & plane_first_row & column_first;
+
+  // Read targets for r = 1, 2, 3, with the block of column n + 4 - r clamped to the row's last
+  // block. Reading the last block again past the row end keeps the last windows' newest block
+  // fresh for the latency bound.
+  assign target_next = (column[9:2] == blocks_m1) ? blocks_m1 : column[9:2] + 8'd1;
+
+  // Loop state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= Idle;
+      first        <= 1'b0;
+      column       <= 10'd0;
+      target_one   <= 8'd0;
+      target_two   <= 8'd0;
+      target_three <= 8'd0;
+      read_select  <= 3'b000;
+    end else begin
+      case (state)
+        Idle: begin
+          if (row_ready) begin
+            state        <= Prime1;
+            column       <= 10'd0;
+            target_one   <= 8'd0;
+            target_two   <= 8'd0;
+            target_three <= 8'd0;
+            read_select  <= 3'b100;
+          end else begin
+            read_select  <= 3'b000;
+          end
+        end
+        Prime1: begin
+          state       <= Prime2;
+          read_select <= 3'b010;
+        end
+        Prime2: begin
+          state       <= Loop;
+          first       <= 1'b1;
+          read_select <= 3'b001;
+        end
+        Loop: begin
+          if (stall) begin
+            state       <= Wait;
+            read_select <= 3'b000;
+          end else if (row_done) begin
+            state       <= Idle;
+            read_select <= 3'b000;
+          end else if (advance) begin
+            first        <= 1'b1;
+            column       <= column + 10'd1;
+            target_one   <= target_next;
+            target_two   <= target_one;
+            target_three <= target_two;
+            read_select  <= 3'b001;
+          end else begin
+            first       <= 1'b0;
+            read_select <= lanes_two_more ? 3'b010 : 3'b001;
+          end
+        end
+        Wait: begin
+          if (credit_available) begin
+            state       <= Prime1;
+            read_select <= 3'b100;
+          end
+        end
+        default: begin
+          state       <= Idle;
+          read_select <= 3'b000;
+        end
+      endcase
+    end
+  end
+
+  // Bank control
+  logic       reading;
+  logic [7:0] read_address;
+
+  assign reading      = |read_select;
+  assign read_address = ({8{read_select[0]}} & target_one)
+                        | ({8{read_select[1]}} & target_two)
+                        | ({8{read_select[2]}} & target_three);
+
+  always_comb begin
+    for (int b = 0; b < 5; b++) begin
+      bank_write[b]  = decoder_bank[0][b] | decoder_bank[1][b];
+      bank_enable[b] = bank_write[b] | (reading & window_banks[b]);
+      if (decoder_bank[0][b]) begin
+        bank_address[b] = decoder_address[0];
+      end else if (decoder_bank[1][b]) begin
+        bank_address[b] = decoder_address[1];
+      end else begin
+        bank_address[b] = read_address;
+      end
+      bank_write_data[b] = decoder_bank[0][b] ? decoder_data[0] : decoder_data[1];
+    end
+  end
+
+  // Capture one edge after the read, with the rotation of the read cycle
+  logic [2:0][4:0] capture_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid  <= 1'b0;
+      capture_parity <= 1'b0;
+      capture_select <= '0;
+    end else begin
+      capture_valid  <= reading;
+      capture_parity <= read_address[0];
+      capture_select <= {{centre[3:0], centre[4]}, centre, {centre[0], centre[4:1]}};
+    end
+  end
+
+  logic [2:0][127:0] rotated;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      rotated[i] = 128'd0;
+      for (int b = 0; b < 5; b++) begin
+        rotated[i] = rotated[i] | ({128{capture_select[i][b]}} & bank_read_data[b]);
+      end
+    end
+  end
+
+  // Two words per window row, by block parity
+  logic [2:0][1:0][127:0] cache;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (capture_valid && (capture_parity == p[0])) begin
+          cache[i][p] <= rotated[i];
+        end
+      end
+    end
+  end
+
+  // Window extraction: column c sits in slot c[2:0] of a row's two cache words.
+  logic [2:0][2:0] slot;
+  logic [2:0][7:0] slot_select;
+  logic [2:0][2:0][31:0] window_column;
+  logic [2:0] row_valid;
+  logic [2:0] column_valid;
+
+  assign slot[0] = column[2:0] - 3'd1;
+  assign slot[1] = column[2:0];
+  assign slot[2] = column[2:0] + 3'd1;
+
+  assign row_valid    = {bottom_valid, 1'b1, top_valid};
+  assign column_valid = {~column_last, 1'b1, ~column_first};
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      for (int s = 0; s < 8; s++) begin
+        slot_select[j][s] = slot[j] == s[2:0];
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        window_column[i][j] = 32'd0;
+        for (int s = 0; s < 8; s++) begin
+          window_column[i][j] = window_column[i][j]
+                                | ({32{slot_select[j][s]}} & cache[i][s / 4][32 * (s % 4) +: 32]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 3; i++) begin
+        for (int j = 0; j < 3; j++) begin
+          window_taps[l][8 * (3 * i + j) +: 8] = window_column[i][j][8 * l +: 8];
+          window_mask[l][3 * i + j] = (|window_column[i][j][8 * l +: 8]) & row_valid[i]
+                                      & column_valid[j];
+        end
+      end
+    end
+  end
+
+  // Newest block of the window: column n + 1, or n at the row end
+  assign newest_parity = column_last ? column[2] : slot[2][2];
+
+endmodule
