@@ -66,14 +66,14 @@ module dwc_gather (
 
   logic       column_last;
   logic       column_first;
+  logic [2:0][7:0] phase;
   logic       lanes_done;
   logic       lanes_two_more;
   logic       stall;
   logic       advance;
+  logic       row_end;
   logic [7:0] target_next;
 
-  assign column_last  = column == {blocks_m1, 2'b11};
-  assign column_first = column == 10'd0;
 
   assign lanes_done     = ~|lane_more_than_one;
   assign lanes_two_more = |lane_more_than_two;
@@ -83,7 +83,7 @@ module dwc_gather (
   assign issue_first = issue & first;
   assign advance     = issue & lanes_done;
   assign issue_last  = advance;
-  assign row_done    = advance & column_last;
+  assign row_end     = advance & column_last;
   assign plane_start = issue_first & plane_first_row & column_first;
 
   // Read targets for r = 1, 2, 3, with the block of column n + 4 - r clamped to the row's last
@@ -101,16 +101,22 @@ module dwc_gather (
       target_two   <= 8'd0;
       target_three <= 8'd0;
       read_select  <= 3'b000;
+      column_first <= 1'b1;
+      column_last  <= 1'b0;
+      phase        <= {3{8'b00000001}};
     end else begin
       case (state)
         Idle: begin
-          if (row_ready) begin
+          if (row_ready & ~row_done) begin
             state        <= Prime1;
             column       <= 10'd0;
             target_one   <= 8'd0;
             target_two   <= 8'd0;
             target_three <= 8'd0;
             read_select  <= 3'b100;
+            column_first <= 1'b1;
+            column_last  <= 1'b0;
+            phase        <= {3{8'b00000001}};
           end else begin
             read_select  <= 3'b000;
           end
@@ -128,7 +134,7 @@ module dwc_gather (
           if (stall) begin
             state       <= Wait;
             read_select <= 3'b000;
-          end else if (row_done) begin
+          end else if (row_end) begin
             state       <= Idle;
             read_select <= 3'b000;
           end else if (advance) begin
@@ -138,6 +144,11 @@ module dwc_gather (
             target_two   <= target_one;
             target_three <= target_two;
             read_select  <= 3'b001;
+            column_first <= 1'b0;
+            column_last  <= column == {blocks_m1, 2'b10};
+            for (int i = 0; i < 3; i++) begin
+              phase[i] <= {phase[i][6:0], phase[i][7]};
+            end
           end else begin
             first       <= 1'b0;
             read_select <= lanes_two_more ? 3'b010 : 3'b001;
@@ -154,6 +165,16 @@ module dwc_gather (
           read_select <= 3'b000;
         end
       endcase
+    end
+  end
+
+  // The ring sees the row end one cycle late, which keeps the loop's issue decision off its
+  // counters. The idle cycle that follows waits for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_done <= 1'b0;
+    end else begin
+      row_done <= row_end;
     end
   end
 
@@ -220,32 +241,28 @@ module dwc_gather (
     end
   end
 
-  // Window extraction: column c sits in slot c[2:0] of a row's two cache words.
-  logic [2:0][2:0] slot;
-  logic [2:0][7:0] slot_select;
+  // Window extraction: column c sits in slot c[2:0] of a row's two cache words. The slot of
+  // column n is kept one-hot, one copy per window row, to keep its fanout low.
+  logic [2:0][2:0][7:0] slot_select;
   logic [2:0][2:0][31:0] window_column;
   logic [2:0] row_valid;
   logic [2:0] column_valid;
-
-  assign slot[0] = column[2:0] - 3'd1;
-  assign slot[1] = column[2:0];
-  assign slot[2] = column[2:0] + 3'd1;
 
   assign row_valid    = {bottom_valid, 1'b1, top_valid};
   assign column_valid = {~column_last, 1'b1, ~column_first};
 
   always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      for (int s = 0; s < 8; s++) begin
-        slot_select[j][s] = slot[j] == s[2:0];
-      end
+    for (int i = 0; i < 3; i++) begin
+      slot_select[i][0] = {phase[i][0], phase[i][7:1]};
+      slot_select[i][1] = phase[i];
+      slot_select[i][2] = {phase[i][6:0], phase[i][7]};
     end
     for (int i = 0; i < 3; i++) begin
       for (int j = 0; j < 3; j++) begin
         window_column[i][j] = 32'd0;
         for (int s = 0; s < 8; s++) begin
           window_column[i][j] = window_column[i][j]
-                                | ({32{slot_select[j][s]}} & cache[i][s / 4][32 * (s % 4) +: 32]);
+                                | ({32{slot_select[i][j][s]}} & cache[i][s / 4][32 * (s % 4) +: 32]);
         end
       end
     end
@@ -264,6 +281,6 @@ module dwc_gather (
   end
 
   // Newest block of the window: column n + 1, or n at the row end
-  assign newest_parity = column_last ? column[2] : slot[2][2];
+  assign newest_parity = column_last ? column[2] : column[2] ^ (&column[1:0]);
 
 endmodule

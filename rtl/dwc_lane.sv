@@ -112,16 +112,18 @@ module dwc_lane #(
     o_weight     <= operand_weight;
   end
 
-  // P: products
+  // P: products, and the bias of the pixel's set
   logic               p_first;
   logic               p_last;
   logic               p_set;
   logic [M-1:0][15:0] p_product;
+  logic [31:0]        p_bias;
 
   always_ff @(posedge pipe_clk) begin
     for (int unsigned j = 0; j < M; j++) begin
       p_product[j] <= 16'($signed(o_activation[j]) * $signed(o_weight[j]));
     end
+    p_bias <= set_bias[o_set];
   end
 
   // A: accumulate, wrapping in 32 bits
@@ -129,9 +131,11 @@ module dwc_lane #(
   logic        a_set;
   logic [31:0] a_accumulator;
   logic [31:0] a_sum;
+  logic [15:0] a_scale;
+  logic [4:0]  a_shift;
 
   always_comb begin
-    a_sum = p_first ? set_bias[p_set] : a_accumulator;
+    a_sum = p_first ? p_bias : a_accumulator;
     for (int unsigned j = 0; j < M; j++) begin
       a_sum = a_sum + {{16{p_product[j][15]}}, p_product[j]};
     end
@@ -141,6 +145,8 @@ module dwc_lane #(
   // first one reloads the bias.
   always_ff @(posedge pipe_clk) begin
     a_accumulator <= a_sum;
+    a_scale       <= set_scale[p_set];
+    a_shift       <= set_shift[p_set];
   end
 
   // Stage control
@@ -181,8 +187,8 @@ module dwc_lane #(
     .in_valid     (a_valid & a_last),
     .in_set       (a_set),
     .accumulator  (a_accumulator),
-    .scale        (set_scale),
-    .shift        (set_shift),
+    .scale        (a_scale),
+    .shift        (a_shift),
     .result_valid (result_valid),
     .result       (result),
     .any_valid    (requant_valid),

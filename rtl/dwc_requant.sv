@@ -1,57 +1,60 @@
 // Requantization of one lane: ReLU, scale, round and shift, saturated to 0..127.
+// R1 forms the products of the ReLU output by the two scale bytes and R2 adds them. R3 shifts
+// the product left by one and right by the shift, so that adding one and halving gives the
+// round-half-up result without a wide rounding adder: for shift s >= 1,
+// floor((P + 2^(s-1)) / 2^s) = (floor(P / 2^(s-1)) + 1) / 2, and for s = 0 the result is P.
 module dwc_requant (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            in_valid,
-  input  logic            in_set,
-  input  logic [31:0]     accumulator,
-  input  logic [1:0][15:0] scale,
-  input  logic [1:0][4:0] shift,
-  output logic            result_valid,
-  output logic [7:0]      result,
-  output logic            any_valid,
-  output logic [1:0]      set_busy
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic        in_set,
+  input  logic [31:0] accumulator,
+  input  logic [15:0] scale,
+  input  logic [4:0]  shift,
+  output logic        result_valid,
+  output logic [7:0]  result,
+  output logic        any_valid,
+  output logic [1:0]  set_busy
 );
 
-  // R1: ReLU and the two partial products by the scale bytes
+  // R1: ReLU and the partial products by the scale bytes
   logic [30:0] magnitude;
-  logic [15:0] r1_scale;
   logic        r1_valid;
   logic        r1_set;
+  logic [4:0]  r1_shift;
   logic [38:0] r1_low;
   logic [38:0] r1_high;
 
   assign magnitude = accumulator[31] ? 31'd0 : accumulator[30:0];
-  assign r1_scale  = scale[in_set];
 
   always_ff @(posedge clk) begin
-    r1_low  <= {8'd0, magnitude} * {31'd0, r1_scale[7:0]};
-    r1_high <= {8'd0, magnitude} * {31'd0, r1_scale[15:8]};
+    r1_low   <= {8'd0, magnitude} * {31'd0, scale[7:0]};
+    r1_high  <= {8'd0, magnitude} * {31'd0, scale[15:8]};
+    r1_shift <= shift;
   end
 
-  // R2: sum with the rounding constant 2^(shift-1)
-  logic [4:0]  r2_shift;
-  logic [47:0] rounding;
+  // R2: full product
   logic        r2_valid;
   logic        r2_set;
-  logic [47:0] r2_sum;
-
-  assign r2_shift = shift[r1_set];
-  assign rounding = (r2_shift == 5'd0) ? 48'd0 : 48'd1 << (r2_shift - 5'd1);
+  logic [4:0]  r2_shift;
+  logic [46:0] r2_product;
 
   always_ff @(posedge clk) begin
-    r2_sum <= {9'd0, r1_low} + {1'd0, r1_high, 8'd0} + rounding;
+    r2_product <= {8'd0, r1_low} + {r1_high, 8'd0};
+    r2_shift   <= r1_shift;
   end
 
-  // R3: shift and saturation
-  logic [47:0] shifted;
+  // R3: shift, round and saturate
+  logic [47:0] doubled;
   logic        r3_valid;
   logic [6:0]  r3_result;
+  logic        saturate;
 
-  assign shifted = r2_sum >> shift[r2_set];
+  assign doubled  = {r2_product, 1'b0} >> r2_shift;
+  assign saturate = (|doubled[47:8]) | (&doubled[7:0]);
 
   always_ff @(posedge clk) begin
-    r3_result <= (|shifted[47:7]) ? 7'd127 : shifted[6:0];
+    r3_result <= saturate ? 7'd127 : doubled[7:1] + {6'd0, doubled[0]};
   end
 
   // Stage control
