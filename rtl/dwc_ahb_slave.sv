@@ -2,8 +2,9 @@
 // Register accesses finish without wait states, except a CTRL write, which waits one cycle
 // because START is only known from the write data. A store write to offset 12 or a START
 // becomes one held request to the core, and the data phase waits for its acknowledge.
-// A request that meets a core reset is answered with ERROR and stays raised until the core
-// acknowledges it, so the four-phase handshake always closes.
+// When the core enters reset, the data phase ends with ERROR once CORE_RESET has been seen for
+// four cycles, and the request stays raised until the core refuses it, so the handshake always
+// closes. After a shorter reset we wait for the core's own answer instead.
 module dwc_ahb_slave (
   input  logic         clk_ahb,
   input  logic         rst_ahb_n,
@@ -46,7 +47,6 @@ module dwc_ahb_slave (
   localparam logic [2:0] CTRL_WRITE = 3'd3;
   localparam logic [2:0] LAUNCH     = 3'd4;
   localparam logic [2:0] WAIT_ACK   = 3'd5;
-  localparam logic [2:0] GRACE      = 3'd6;
 
   localparam logic [2:0] REG_CTRL   = 3'd0;
   localparam logic [2:0] REG_STATUS = 3'd1;
@@ -143,11 +143,23 @@ module dwc_ahb_slave (
   logic start_ok;
   logic done_set;
 
-  assign answered = ((state == WAIT_ACK) | (state == GRACE)) & ack_seen;
+  assign answered = (state == WAIT_ACK) & ack_seen;
   assign start_ok = answered & cmd_start & ~cmd_refused;
   assign done_set = done_seen & ~done_ack_q;
 
   // Bus state and request
+  logic [1:0] reset_cycles;
+
+  always_ff @(posedge clk_ahb) begin
+    if (!rst_n) begin
+      reset_cycles <= 2'd0;
+    end else if ((state == WAIT_ACK) && core_in_reset) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      reset_cycles <= 2'd0;
+    end
+  end
+
   always_ff @(posedge clk_ahb) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -195,19 +207,12 @@ module dwc_ahb_slave (
           end
         end
 
+        // Four cycles of CORE_RESET mean that the core was still in reset when the request
+        // reached it, so it will refuse the request and ERROR is safe to give now.
         WAIT_ACK: begin
           if (ack_seen) begin
             state <= cmd_refused ? ERROR1 : IDLE;
-          end else if (core_in_reset) begin
-            state <= GRACE;
-          end
-        end
-
-        // One more cycle for an acknowledge that left the core just before its reset.
-        GRACE: begin
-          if (ack_seen) begin
-            state <= cmd_refused ? ERROR1 : IDLE;
-          end else begin
+          end else if (core_in_reset && (reset_cycles == 2'd3)) begin
             state <= ERROR1;
           end
         end

@@ -42,20 +42,15 @@ module dwc_core_ctrl (
   dwc_sync u_sync_req      (.clk(clk_core), .rst_n(1'b1), .async_in(cmd_req),  .sync_out(req_seen));
   dwc_sync u_sync_done_ack (.clk(clk_core), .rst_n(1'b1), .async_in(done_ack), .sync_out(done_ack_seen));
 
-  // Requests seen within a few cycles of a core reset are refused.
-  // The AHB side may still see CORE_RESET for about three AHB cycles after the core has left
-  // reset, and answers ERROR on its own when it does, so the core must not carry out a request
-  // that reaches it in that window. Fifteen core cycles of idle request cover it.
-  logic [3:0] stale_count;
-  logic       stale;
-
-  assign stale = (stale_count != 4'd0);
+  // A request that is raised when the core leaves reset was answered by the AHB side or met
+  // the reset, so it is refused. The core then waits for the request to fall.
+  logic stale;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      stale_count <= 4'd15;
-    end else if (stale && !req_seen) begin
-      stale_count <= stale_count - 4'd1;
+      stale <= 1'b1;
+    end else if (!req_seen) begin
+      stale <= 1'b0;
     end
   end
 

@@ -3,7 +3,7 @@
 // block extends that quad's pending run. A nonzero block emits the pending run, if any, and
 // then the literal, so one step writes up to two tokens. After the last block of a row the
 // pending runs are flushed in quad order, two per cycle. The encoder asks for the next step
-// only when the token FIFO has room for two more tokens after this cycle.
+// only when the token FIFO will have room for two more tokens.
 module dwc_encoder (
   input  logic         clk_core,
   input  logic         rst_n,
@@ -140,9 +140,14 @@ module dwc_encoder (
   end
 
   // The flush comes right after the step of the row's last block, so no step is asked for then.
+  // A step may write two tokens, so the FIFO must hold at most six after this cycle's writes.
+  // The pop of this cycle is left out to keep m_axis_tready off the read-enable path.
   logic flush_next;
+  logic [3:0] count_after;
+
   assign flush_next  = row_end | (flushing & ~flush_done);
-  assign accept_next = ~flush_next & (fifo_count <= 4'd4);
+  assign count_after = fifo_count + {3'd0, write_a} + {3'd0, write_b};
+  assign accept_next = ~flush_next & (count_after <= 4'd6);
 
   // State
   always_ff @(posedge clk_core) begin
