@@ -2,9 +2,9 @@
 // Register accesses finish without wait states, except a CTRL write, which waits one cycle
 // because START is only known from the write data. A store write to offset 12 or a START
 // becomes one held request to the core, and the data phase waits for its acknowledge.
-// When the core enters reset, the data phase ends with ERROR once CORE_RESET has been seen for
-// four cycles, and the request stays raised until the core refuses it, so the handshake always
-// closes. After a shorter reset we wait for the core's own answer instead.
+// If the core enters reset, we give ERROR after four cycles of CORE_RESET (or wait for the
+// core's own answer after a shorter reset) and keep the request raised until the core refuses
+// it, so the handshake always closes.
 module dwc_ahb_slave (
   input  logic         clk_ahb,
   input  logic         rst_ahb_n,

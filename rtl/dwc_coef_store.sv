@@ -1,4 +1,4 @@
-// Coefficient stores: the parser reads the active one while the core loads the other
+// Coefficient stores, the active one read by the parser and the other loaded by the core
 module dwc_coef_store (
   input  logic         clk_core,
   input  logic         rst_n,

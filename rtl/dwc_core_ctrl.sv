@@ -34,8 +34,8 @@ module dwc_core_ctrl (
 );
 
   // Handshake inputs
-  // No reset on these synchronizers: after a core reset the core must see the request as it
-  // really is, not a cleared copy.
+  // These synchronizers have no reset, because after a core reset the core must see the
+  // request as it really is and not a cleared copy.
   logic req_seen;
   logic done_ack_seen;
 

@@ -1,9 +1,8 @@
-// Output encoder: turns the quad blocks from the skew buffer back into canonical tokens.
-// Each step brings one quad's block, in the order quad 0 to 3 within a block. An all-zero
-// block extends that quad's pending run. A nonzero block emits the pending run, if any, and
-// then the literal, so one step writes up to two tokens. After the last block of a row the
-// pending runs are flushed in quad order, two per cycle. The encoder asks for the next step
-// only when the token FIFO will have room for two more tokens.
+// Output encoder, which turns the quad blocks from the skew buffer back into canonical tokens.
+// Each step brings one quad's block, quads 0 to 3 in turn. An all-zero block extends that
+// quad's pending run, and a nonzero one emits the pending run and then the literal, so a step
+// writes up to two tokens. After the last block of a row the pending runs are flushed in quad
+// order, two per cycle.
 module dwc_encoder (
   input  logic         clk_core,
   input  logic         rst_n,
@@ -77,7 +76,7 @@ module dwc_encoder (
   assign literal_last       = last_row & last_block;
   assign literal_frame_last = literal_last & last_group & (item_quad == 2'd3) & (pending[2:0] == 3'd0);
 
-  // Flush: the two lowest pending quads in this cycle
+  // Flush of the two lowest pending quads
   logic [3:0] first;
   logic [3:0] rest;
   logic [3:0] second;
@@ -92,18 +91,8 @@ module dwc_encoder (
   assign second    = rest & (~rest + 4'd1);
   assign remaining = rest & ~second;
 
-  always_comb begin
-    first_quad  = 2'd0;
-    second_quad = 2'd0;
-    for (int q = 0; q < 4; q++) begin
-      if (first[q]) begin
-        first_quad = q[1:0];
-      end
-      if (second[q]) begin
-        second_quad = q[1:0];
-      end
-    end
-  end
+  assign first_quad  = {first[3] | first[2], first[3] | first[1]};
+  assign second_quad = {second[3] | second[2], second[3] | second[1]};
 
   assign flush_step = flushing & ((fifo_count <= 4'd6) | (pending == 4'd0));
   assign flush_done = flush_step & (remaining == 4'd0);

@@ -1,4 +1,4 @@
-// Stream parser: splits the activation stream into the four partitions' token streams.
+// Stream parser, which splits the activation stream into the four partitions' token streams.
 // Beats enter a two-entry skid buffer whose ready is registered. For the head token we keep
 // each quad's position (blocks left in the row, rows left, group), cut runs at the row end,
 // zero unmasked bytes and tag row and plane ends. Before a quad's first token of each plane
@@ -302,7 +302,7 @@ module dwc_parser (
 
   assign s_axis_tready = ready_q & rst_port_n;
 
-  // Bus stage: tok_* registers with one skid entry behind them
+  // Bus stage with one skid entry behind the tok_* registers
   logic [3:0]   bus_valid;
   logic         bus_spare_valid;
   logic [3:0]   spare_bus_dest;

@@ -1,12 +1,10 @@
-// Skew buffer: aligns the four partitions' result streams and hands the encoder one quad
-// block (four pixels of one partition, 128 bits) per step, in quad order.
-// Each partition packs two consecutive pixels into a 64-bit pair, written at {pair[5:0],
-// partition bit}. Macro 0 holds partitions 0 and 2 and macro 1 partitions 1 and 3, and the
-// two partitions of a macro write on alternate cycles. Once every partition has written both
-// pairs of a block, macro 0 reads the block's four words and macro 1 follows one step behind,
-// so the quads complete in the order 0, 1, 2, 3.
-// The read pipeline moves only in step cycles (step), which are decided a cycle ahead from
-// the encoder's registered room, so that the read enables come from registers.
+// Skew buffer, which aligns the four result streams and hands the encoder one quad block
+// (four pixels of one partition, 128 bits) per step, in quad order.
+// Each partition packs two pixels into a 64-bit pair at {pair[5:0], partition bit}. Macro 0
+// holds partitions 0 and 2 and macro 1 partitions 1 and 3, so that with macro 1 reading one
+// step behind macro 0 the quads of a block complete in the order 0, 1, 2, 3. The read
+// pipeline moves only in steps, which are decided a cycle ahead so that the read enables come
+// from registers.
 module dwc_skew_buffer (
   input  logic         clk_core,
   input  logic         rst_n,
@@ -36,13 +34,8 @@ module dwc_skew_buffer (
   logic [3:0]  take;
   logic [3:0]  written;
 
-  assign take = res_valid & ready_q;
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      written[p] = pair_valid[p] & (phase == p[1]);
-    end
-  end
+  assign take    = res_valid & ready_q;
+  assign written = pair_valid & (phase ? 4'b1100 : 4'b0011);
 
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < 4; p++) begin
@@ -90,7 +83,7 @@ module dwc_skew_buffer (
     end
   end
 
-  // Macro write ports: partition m in the even phase, partition m + 2 in the odd phase
+  // Macro m writes partition m in the even phase and partition m + 2 in the odd one
   logic        write0;
   logic        write1;
   logic [6:0]  write_address0;
@@ -106,9 +99,9 @@ module dwc_skew_buffer (
   assign write_data1    = phase ? pair[3] : pair[1];
 
   // Read sequencing
-  // (block, word) is the next word macro 0 will read. Word j of block b is at address
-  // {b[4:0], j[0], j[1]}: pair 2b + j[0] of partition bit j[1]. Macro 1 reads the word that
-  // macro 0 read in the previous step (lag set), or idles when it has caught up.
+  // (block, word) is the next word macro 0 will read. Word j of block b is pair 2b + j[0] of
+  // partition bit j[1], at address {b[4:0], j[0], j[1]}. Macro 1 reads the word that macro 0
+  // read in the previous step (lag set), or idles when it has caught up.
   logic [5:0]  block;
   logic [1:0]  word;
   logic        lag;
@@ -134,7 +127,7 @@ module dwc_skew_buffer (
   assign block_ready = (written_enough == 4'hF);
   assign can_read0   = (word != 2'd0) | block_ready;
 
-  // Read pipeline: the macro output (m), then w and the word before it (p)
+  // Read pipeline of macro output (m), newest word (w) and the word before it (p)
   logic [1:0]  m_valid;
   logic [1:0]  m_tag    [2];
   logic [1:0]  w_valid;
@@ -231,7 +224,7 @@ module dwc_skew_buffer (
     .read_data     (read_data1)
   );
 
-  // Item for the encoder: a lane whose w holds the second word of a quad block
+  // Encoder item from the lane whose w holds the second word of a quad block
   // Tag bit 1 is the partition bit, bit 0 marks the second word of the block.
   logic [1:0] complete;
 

@@ -33,7 +33,7 @@ module dwc_token_fifo (
 
   localparam int unsigned WIDTH = 133;
 
-  // Entry: {frame_last, last, quad, run, data}
+  // Entry fields {frame_last, last, quad, run, data}
   logic [WIDTH-1:0] token_a;
   logic [WIDTH-1:0] token_b;
 

@@ -1,4 +1,4 @@
-// Nylon-DWC top: parser, four partitions, skew buffer, encoder and the AHB slave.
+// Nylon-DWC top level with the parser, four partitions, skew buffer, encoder and AHB slave.
 // The parser feeds the partitions over one registered token bus, partition p computing quad p.
 // Results are aligned in the skew buffer, re-encoded and sent out on m_axis. Coefficients are
 // loaded over AHB into the idle store and carried to the partitions in band.
