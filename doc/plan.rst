@@ -239,28 +239,36 @@ in one cycle.
 Skew buffer
 ~~~~~~~~~~~
 
-Two 128x64 register files hold pairs of result pixels. Macro 0 serves partitions 0 and 1, macro 1
-partitions 2 and 3. A packing register per partition joins two consecutive pixels into one 64-bit
-word (the even pixel in the low half), written at address {pair index[5:0], partition bit}. The
-two partitions of a macro write on alternate cycles, so each can write one pixel per cycle on
-average. A partition may be 64 pairs (128 pixels) ahead of the slowest one before its
-``res_ready`` falls. Once all four have written pair *p*, the buffer reads address {p, 0} of both
-macros, then {p, 1}, and gives two full pixels to the encoder.
+Two 128x64 register files hold pairs of result pixels. Macro 0 serves partitions 0 and 2, macro 1
+partitions 1 and 3. A packing register per partition joins two consecutive pixels into one 64-bit
+word (the even pixel in the low half), written at address {pair index[5:0], partition bit}.
+Partitions 0 and 1 write in one cycle and partitions 2 and 3 in the next, so each macro takes one
+write a cycle and each partition can write one pixel per cycle on average. A partition may be 64
+pairs (128 pixels) ahead of the slowest one before its ``res_ready`` falls.
+
+The encoder wants a block (four pixels) of one quad at a time, in quad order. Once all four
+partitions have written both pairs of a block, each macro reads the block's two pairs of its
+first partition and then of its second, with macro 1 one step behind macro 0. The quad blocks
+then complete in the order 0, 1, 2, 3, one per step, and no 512-bit block register is needed. The
+read enables are decided a cycle ahead, so they come from registers.
 
 Encoder
 ~~~~~~~
 
-The encoder counts the output position (column, row, group) from the frame's geometry, collects
-four pixels into a block, and emits the tokens of each block as ``interface.rst`` orders them, up
-to two a cycle, into an eight-entry token FIFO. One block can close four runs and open four
-literals at once (eight tokens), which the FIFO absorbs while the next block collects. The FIFO
-drives the ``m_axis`` output register. The frame ends when the token that completes the last plane
-has been taken on ``m_axis``.
+The encoder counts the output position (column, row, group) from the frame's geometry and takes
+one quad block per step, quads 0 to 3 in turn. An all-zero block extends that quad's pending run,
+and a nonzero one emits the pending run and then the literal, so a step writes up to two tokens
+into an eight-entry token FIFO. After the last block of a row the pending runs are flushed in
+quad order, two per cycle. A block of four quads can close four runs and open four literals
+(eight tokens), which the FIFO absorbs while the next block arrives. The FIFO drives the
+``m_axis`` output register. The frame ends when the token that completes the last plane has been
+taken on ``m_axis``.
 
 AHB slave and core control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The AHB side decodes the address phase, answers register accesses with no wait state, and turns a
+The AHB side decodes the address phase, answers register accesses with no wait state (a ``CTRL``
+write takes one, since START is known only from the write data), and turns a
 store write to offset 12 or a START into a request with a held payload: kind, channel, 128-bit
 entry, and W, H, G for a start. One request is open at a time. The core side writes the entry
 into the load store, or checks that no frame runs and then swaps the stores, copies the geometry
@@ -319,10 +327,19 @@ Crossings:
      - core to AHB
      - ``dwc_sync`` each. Status levels, read by software.
 
-Each side returns to idle after a reset of the other. After a core reset the core side waits for
-the request to be low before it takes a new one, and the AHB side drops a request that meets the
-core reset and answers ERROR. A reset of the AHB side drops its request and its acknowledge, and
-the core side sees both fall as in a normal handshake.
+Each side returns to idle after a reset of the other. The synchronizers of the crossings have no
+reset, so each side always sees the other's true level. The acknowledge and refused flags keep
+their value through a core reset. After a core reset the core side refuses a request that it
+finds raised, until the request falls, so a request is never carried out twice. The AHB side
+keeps its request raised until the core answers, and answers ERROR by itself only after four AHB
+cycles of CORE_RESET. Four AHB cycles (13.5 ns) are more than the request's round trip through
+the synchronizers, so an ERROR always means that the entry was not written or the frame did not
+start. A reset of the AHB side drops its request and its acknowledge, and the core side sees both
+fall as in a normal handshake.
+
+One corner is left. If the AHB domain is reset within about one core cycle of acknowledging a
+frame end, DONE can be set again after the reset. Software that resets the AHB domain during a
+frame should therefore clear ``IRQ.DONE`` once more after reading it.
 
 In the SDC each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core period,
 with ``set_false_path -hold``, and the reset ports likewise.
@@ -337,3 +354,55 @@ partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The top has
 and one AHB chain of its own, and brings all twenty chains to its ports. Every lane's pipeline, the
 coefficient registers and each row decoder have their own clock gate, whose test enable is
 ``scan_en``.
+
+Floorplan
+---------
+
+Utilization is counted as OpenROAD and the sign-off placement figure count it: standard cells
+(logic, flops, buffers, taps and the clock tree, without fill or decap) plus macros, over the core
+area.
+
+Partition
+~~~~~~~~~
+
+The five banks (16.72 x 84 um each, 7,022 um2 in all) stand in a row along the north edge. Their
+pins are all on one edge, on M4, so they stand in mirrored pairs whose pin edges face a shared
+channel: B0 (MY), channel, B1 (R0), B2 (MY), channel, B3 (R0), B4 (MY), channel. The gather, which
+registers all 640 read bits behind the rotation mux, sits under the centre of the row. The four
+lanes fill the region between the gather and the south edge, and the row decoders sit near the
+channels, which carry the write data up to the bank pins. Every partition pin is on the south
+edge, facing the top's south strip.
+
+The core follows from the first synthesis: (cell area after placement + 7,022 um2) / 0.56, as a
+rectangle with aspect at most 1:1.4. The derivation with the measured cell area is in
+`Sizes`_.
+
+Top
+~~~
+
+The top is a 2x2 array of partitions with plain 8 um channels, all copies in R0 with their pins
+facing south: ``u_part0`` south-west, ``u_part1`` south-east, ``u_part2`` north-west and
+``u_part3`` north-east. A region of top logic wraps the array on the west and south. The west
+column holds the stream ports, the parser, the encoder, the skew buffer and both coefficient
+stores. The south strip holds the AHB slave at the south edge and carries the token bus and the
+result links east. The south partitions connect to the strip directly. The north partitions
+connect over the south ones on M7, which no partition uses, and drop to their pins in the
+channel between the rows.
+
+Both streams enter on the west edge and AHB on the south edge.
+
+Power grid and bumps
+--------------------
+
+In the partition, M1 and M2 carry the rails, and M5 and M6 carry straps, with the M6 straps as
+the partition's supply pins. The M5 straps cross the banks' M4 supply pins. At the top, M7 straps
+over each partition land on its M6 pins, at a pitch that leaves the M7 tracks that the north
+partitions' links need. Above them are wide M8 and M9 meshes, and a bump array at 50 um pitch
+over the whole outline, with VDD and VSS alternating in a checkerboard. The bump map is written
+by a script and handed over, and each bump is an IR source on the M9 straps under its pad.
+
+The limit is 3% static drop per rail at 1.25 times peak-workload power. Static drop is
+proportional to current, so this is 2.4% at the peak workload's own power. The drops of the two
+levels add, so each level gets 1.2%. The macros count at their Liberty power, which is above the
+requirements' figures (3.3 mW per 256x128 bank and 6.5 mW per 128x64 register file at 1.188 GHz),
+so no power is added to them.

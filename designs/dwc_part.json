@@ -1,0 +1,75 @@
+{
+  "top": "dwc_part",
+  "files": [
+    "rtl/dwc_clock_gate.sv",
+    "rtl/dwc_sram_256x128.sv",
+    "rtl/dwc_part_input.sv",
+    "rtl/dwc_row_decoder.sv",
+    "rtl/dwc_bank_ring.sv",
+    "rtl/dwc_gather.sv",
+    "rtl/dwc_mask_loop.sv",
+    "rtl/dwc_requant.sv",
+    "rtl/dwc_lane.sv",
+    "rtl/dwc_result_fifo.sv",
+    "rtl/dwc_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.84175,
+      "target_ns": 0.84175
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "nylon_dwc_tb",
+    "files": [
+      "rtl/dwc_sync.sv",
+      "rtl/dwc_reset_sync.sv",
+      "rtl/dwc_regfile_128x64.sv",
+      "rtl/dwc_coef_store.sv",
+      "rtl/dwc_parser.sv",
+      "rtl/dwc_skew_buffer.sv",
+      "rtl/dwc_token_fifo.sv",
+      "rtl/dwc_encoder.sv",
+      "rtl/dwc_core_ctrl.sv",
+      "rtl/dwc_ahb_slave.sv",
+      "rtl/nylon_dwc.sv",
+      "tb/nylon_dwc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=sparse"
+    ],
+    "instance": "dut.u_part0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dwc_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dwc_part/config.mk",
+    "sdc": [
+      "constraints/dwc_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sparse_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

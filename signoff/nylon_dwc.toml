@@ -1,0 +1,30 @@
+include = "signoff/nylon_dwc.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/nylon_dwc/results/asap7/nylon_dwc/base/1_2_yosys.v"
+odb = "build/nylon_dwc/results/asap7/nylon_dwc/base/6_final.odb"
+gds = "build/nylon_dwc/results/asap7/nylon_dwc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nylon_dwc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nylon_dwc_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the top's chains are added by the flow on the placed database"
