@@ -22,7 +22,8 @@ module dwc_gather (
   // Row decoders
   input  logic [1:0][4:0]       decoder_bank,
   input  logic [1:0][7:0]       decoder_address,
-  input  logic [1:0][127:0]     decoder_data,
+  input  logic [1:0][4:0]       decoder_literal,
+  input  logic [127:0]          literal_data,
 
   // Banks
   output logic [4:0]            bank_enable,
@@ -56,24 +57,23 @@ module dwc_gather (
     Wait
   } state_t;
 
-  state_t     state;
-  logic       first;
-  logic [9:0] column;
-  logic [7:0] target_one;
-  logic [7:0] target_two;
-  logic [7:0] target_three;
-  logic [2:0] read_select;
-
-  logic       column_last;
-  logic       column_first;
+  state_t          state;
+  logic            first;
+  logic [9:0]      column;
+  logic            column_first;
+  logic            column_last;
   logic [2:0][7:0] phase;
-  logic       lanes_done;
-  logic       lanes_two_more;
-  logic       stall;
-  logic       advance;
-  logic       row_end;
-  logic [7:0] target_next;
+  logic [7:0]      target_one;
+  logic [7:0]      target_two;
+  logic [7:0]      target_three;
+  logic [2:0]      read_select;
 
+  logic            lanes_done;
+  logic            lanes_two_more;
+  logic            stall;
+  logic            advance;
+  logic            row_end;
+  logic [7:0]      target_next;
 
   assign lanes_done     = ~|lane_more_than_one;
   assign lanes_two_more = |lane_more_than_two;
@@ -198,7 +198,7 @@ module dwc_gather (
       end else begin
         bank_address[b] = read_address;
       end
-      bank_write_data[b] = decoder_bank[0][b] ? decoder_data[0] : decoder_data[1];
+      bank_write_data[b] = {128{decoder_literal[0][b] | decoder_literal[1][b]}} & literal_data;
     end
   end
 
@@ -214,6 +214,8 @@ module dwc_gather (
       capture_valid  <= reading;
       capture_parity <= read_address[0];
       capture_select <= {{centre[3:0], centre[4]}, centre, {centre[0], centre[4:1]}};
+      assert ((bank_write & window_banks & {5{reading}}) == 5'd0);
+      assert ((decoder_bank[0] & decoder_bank[1]) == 5'd0);
     end
   end
 
@@ -228,14 +230,19 @@ module dwc_gather (
     end
   end
 
-  // Two words per window row, by block parity
+  // Two words per window row, by block parity. Each byte's nonzero flag is stored beside it, so
+  // that the mask loop's first cycle starts from a flag instead of an 8-input OR.
   logic [2:0][1:0][127:0] cache;
+  logic [2:0][1:0][15:0]  cache_nonzero;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       for (int p = 0; p < 2; p++) begin
         if (capture_valid && (capture_parity == p[0])) begin
           cache[i][p] <= rotated[i];
+          for (int k = 0; k < 16; k++) begin
+            cache_nonzero[i][p][k] <= |rotated[i][8 * k +: 8];
+          end
         end
       end
     end
@@ -243,10 +250,11 @@ module dwc_gather (
 
   // Window extraction: column c sits in slot c[2:0] of a row's two cache words. The slot of
   // column n is kept one-hot, one copy per window row, to keep its fanout low.
-  logic [2:0][2:0][7:0] slot_select;
+  logic [2:0][2:0][7:0]  slot_select;
   logic [2:0][2:0][31:0] window_column;
-  logic [2:0] row_valid;
-  logic [2:0] column_valid;
+  logic [2:0][2:0][3:0]  window_nonzero;
+  logic [2:0]            row_valid;
+  logic [2:0]            column_valid;
 
   assign row_valid    = {bottom_valid, 1'b1, top_valid};
   assign column_valid = {~column_last, 1'b1, ~column_first};
@@ -259,10 +267,13 @@ module dwc_gather (
     end
     for (int i = 0; i < 3; i++) begin
       for (int j = 0; j < 3; j++) begin
-        window_column[i][j] = 32'd0;
+        window_column[i][j]  = 32'd0;
+        window_nonzero[i][j] = 4'd0;
         for (int s = 0; s < 8; s++) begin
-          window_column[i][j] = window_column[i][j]
-                                | ({32{slot_select[i][j][s]}} & cache[i][s / 4][32 * (s % 4) +: 32]);
+          window_column[i][j] = window_column[i][j] | ({32{slot_select[i][j][s]}}
+                                & cache[i][s / 4][32 * (s % 4) +: 32]);
+          window_nonzero[i][j] = window_nonzero[i][j] | ({4{slot_select[i][j][s]}}
+                                 & cache_nonzero[i][s / 4][4 * (s % 4) +: 4]);
         end
       end
     end
@@ -273,8 +284,7 @@ module dwc_gather (
       for (int i = 0; i < 3; i++) begin
         for (int j = 0; j < 3; j++) begin
           window_taps[l][8 * (3 * i + j) +: 8] = window_column[i][j][8 * l +: 8];
-          window_mask[l][3 * i + j] = (|window_column[i][j][8 * l +: 8]) & row_valid[i]
-                                      & column_valid[j];
+          window_mask[l][3 * i + j] = window_nonzero[i][j][l] & row_valid[i] & column_valid[j];
         end
       end
     end

@@ -58,14 +58,16 @@ module dwc_part #(
   logic         bank_available;
   logic [3:0]   lane_free;
   logic [3:0]   coefficient_write;
-  logic [127:0] head_data;
+  logic [124:0] coefficient;
   logic         head_literal;
   logic [7:0]   head_count;
   logic         head_row_last;
+  logic [127:0] literal_data;
 
   dwc_part_input u_input (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .tok_valid         (tok_valid),
     .tok_ready         (tok_ready),
     .tok_kind          (tok_kind),
@@ -81,17 +83,18 @@ module dwc_part #(
     .row_start         (row_start),
     .allocate          (allocate),
     .coefficient_write (coefficient_write),
-    .head_data         (head_data),
+    .coefficient       (coefficient),
     .head_literal      (head_literal),
     .head_count        (head_count),
-    .head_row_last     (head_row_last)
+    .head_row_last     (head_row_last),
+    .literal_data      (literal_data)
   );
 
   // Row decoders
   logic [4:0]           allocate_bank;
   logic [1:0][4:0]      decoder_bank;
   logic [1:0][7:0]      decoder_address;
-  logic [1:0][127:0]    decoder_data;
+  logic [1:0][4:0]      decoder_literal;
   logic [1:0][4:0]      decoder_complete;
 
   for (genvar d = 0; d < 2; d++) begin : g_decoder
@@ -102,7 +105,6 @@ module dwc_part #(
       .load           (decoder_load[d]),
       .row_start      (row_start),
       .bank           (allocate_bank),
-      .token_data     (head_data),
       .token_literal  (head_literal),
       .token_count    (head_count),
       .token_row_last (head_row_last),
@@ -110,7 +112,7 @@ module dwc_part #(
       .ready          (decoder_ready[d]),
       .write_bank     (decoder_bank[d]),
       .write_address  (decoder_address[d]),
-      .write_data     (decoder_data[d]),
+      .literal_bank   (decoder_literal[d]),
       .complete       (decoder_complete[d])
     );
   end
@@ -186,7 +188,8 @@ module dwc_part #(
     .row_done           (row_done),
     .decoder_bank       (decoder_bank),
     .decoder_address    (decoder_address),
-    .decoder_data       (decoder_data),
+    .decoder_literal    (decoder_literal),
+    .literal_data       (literal_data),
     .bank_enable        (bank_enable),
     .bank_write         (bank_write),
     .bank_address       (bank_address),
@@ -237,7 +240,7 @@ module dwc_part #(
       .rst_n              (rst_n),
       .scan_en            (scan_en),
       .coefficient_write  (coefficient_write[l]),
-      .coefficient        (head_data[124:0]),
+      .coefficient        (coefficient),
       .free               (lane_free[l]),
       .issue              (issue),
       .first              (issue_first),

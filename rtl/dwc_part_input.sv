@@ -3,9 +3,11 @@
 // tok_ready never depends on this cycle's inputs. The head token goes to a lane's idle coefficient
 // set, to the decoder of its row's parity when it opens a row, or to the decoder that holds the
 // open row. A row may open only on an idle decoder and a free bank, which is then allocated.
+// Every token taken by a decoder also loads the literal register, which the banks write from.
 module dwc_part_input (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         tok_valid,
   output logic         tok_ready,
@@ -25,10 +27,11 @@ module dwc_part_input (
   output logic         allocate,
   output logic [3:0]   coefficient_write,
 
-  output logic [127:0] head_data,
+  output logic [124:0] coefficient,
   output logic         head_literal,
   output logic [7:0]   head_count,
-  output logic         head_row_last
+  output logic         head_row_last,
+  output logic [127:0] literal_data
 );
 
   localparam int unsigned Width = 141;
@@ -72,6 +75,7 @@ module dwc_part_input (
   logic       head_valid;
   logic [1:0] head_kind;
   logic [1:0] head_lane;
+  logic [127:0] head_data;
   logic       head_coefficient;
 
   assign head          = entry[read_pointer];
@@ -81,6 +85,7 @@ module dwc_part_input (
   assign head_row_last = head[136];
   assign head_count    = head[135:128];
   assign head_data     = head[127:0];
+  assign coefficient   = head_data[124:0];
 
   assign head_coefficient = head_kind[1];
   assign head_literal     = head_kind == 2'd0;
@@ -124,6 +129,21 @@ module dwc_part_input (
         row_open <= ~head_row_last;
       end
     end
+  end
+
+  // Literal register
+  logic literal_clk;
+
+  dwc_clock_gate u_literal_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (|decoder_load),
+    .scan_en   (scan_en),
+    .gated_clk (literal_clk)
+  );
+
+  always_ff @(posedge literal_clk) begin
+    literal_data <= head_data;
   end
 
 endmodule

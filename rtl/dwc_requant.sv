@@ -1,8 +1,10 @@
 // Requantization of one lane: ReLU, scale, round and shift, saturated to 0..127.
-// R1 forms the products of the ReLU output by the two scale bytes and R2 adds them. R3 shifts
-// the product left by one and right by the shift, so that adding one and halving gives the
-// round-half-up result without a wide rounding adder: for shift s >= 1,
-// floor((P + 2^(s-1)) / 2^s) = (floor(P / 2^(s-1)) + 1) / 2, and for s = 0 the result is P.
+// R1 reduces the 16 partial products of the accumulator's low 31 bits by the scale to a sum
+// word and a carry word, and R2 adds the two and applies the ReLU, which keeps the sign off the
+// multiplier's inputs and the carry chain out of R1. R3 shifts the product left by one and right
+// by the shift, so that adding one and halving gives the round-half-up result without a wide
+// rounding adder: for shift s >= 1, floor((P + 2^(s-1)) / 2^s) = (floor(P / 2^(s-1)) + 1) / 2,
+// and for s = 0 the result is P.
 module dwc_requant (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,30 +19,55 @@ module dwc_requant (
   output logic [1:0]  set_busy
 );
 
-  // R1: ReLU and the partial products by the scale bytes
-  logic [30:0] magnitude;
+  // R1: carry-save product, six levels of 3:2 compressors from 16 rows to 2
+  localparam int unsigned Levels = 6;
+  localparam int unsigned RowCount [Levels + 1] = '{16, 11, 8, 6, 4, 3, 2};
+
+  logic [46:0] row [Levels + 1][16];
   logic        r1_valid;
   logic        r1_set;
+  logic        r1_negative;
   logic [4:0]  r1_shift;
-  logic [38:0] r1_low;
-  logic [38:0] r1_high;
+  logic [46:0] r1_sum;
+  logic [46:0] r1_carry;
 
-  assign magnitude = accumulator[31] ? 31'd0 : accumulator[30:0];
-
-  always_ff @(posedge clk) begin
-    r1_low   <= {8'd0, magnitude} * {31'd0, scale[7:0]};
-    r1_high  <= {8'd0, magnitude} * {31'd0, scale[15:8]};
-    r1_shift <= shift;
+  always_comb begin
+    for (int unsigned l = 0; l <= Levels; l++) begin
+      for (int unsigned k = 0; k < 16; k++) begin
+        row[l][k] = 47'd0;
+      end
+    end
+    for (int unsigned k = 0; k < 16; k++) begin
+      row[0][k] = {16'd0, accumulator[30:0] & {31{scale[k]}}} << k;
+    end
+    for (int unsigned l = 0; l < Levels; l++) begin
+      for (int unsigned g = 0; g < RowCount[l] / 3; g++) begin
+        row[l + 1][2 * g] = row[l][3 * g] ^ row[l][3 * g + 1] ^ row[l][3 * g + 2];
+        row[l + 1][2 * g + 1] = ((row[l][3 * g] & row[l][3 * g + 1])
+                                 | (row[l][3 * g] & row[l][3 * g + 2])
+                                 | (row[l][3 * g + 1] & row[l][3 * g + 2])) << 1;
+      end
+      for (int unsigned r = 0; r < RowCount[l] % 3; r++) begin
+        row[l + 1][2 * (RowCount[l] / 3) + r] = row[l][3 * (RowCount[l] / 3) + r];
+      end
+    end
   end
 
-  // R2: full product
+  always_ff @(posedge clk) begin
+    r1_sum      <= row[Levels][0];
+    r1_carry    <= row[Levels][1];
+    r1_negative <= accumulator[31];
+    r1_shift    <= shift;
+  end
+
+  // R2: full product and ReLU
   logic        r2_valid;
   logic        r2_set;
   logic [4:0]  r2_shift;
   logic [46:0] r2_product;
 
   always_ff @(posedge clk) begin
-    r2_product <= {8'd0, r1_low} + {r1_high, 8'd0};
+    r2_product <= r1_negative ? 47'd0 : r1_sum + r1_carry;
     r2_shift   <= r1_shift;
   end
 

@@ -45,8 +45,11 @@ module dwc_result_fifo (
     end
   end
 
+  // Every result is written at the write pointer, even one that goes straight to the head,
+  // because the pointer then stays and the slot is written again. This keeps res_ready off the
+  // storage enables.
   always_ff @(posedge clk) begin
-    if (into_storage) begin
+    if (push) begin
       storage[write_pointer] <= push_data;
     end
   end
@@ -77,6 +80,7 @@ module dwc_result_fifo (
       stored           <= stored + {3'd0, into_storage} - {3'd0, from_storage};
       credit           <= credit_next;
       credit_available <= credit_next != 4'd0;
+      assert (!(into_storage && !from_storage && (stored == 4'(Stored))));
     end
   end
 

@@ -1,8 +1,10 @@
 // Row decoder: writes one bank word per cycle from a literal or zero-run token.
 // The decoder holds one token and writes its words at consecutive block addresses of the bank
-// allocated to its row, a literal as its data and a zero run as count + 1 zero words. It can take
+// allocated to its row, a literal as one word and a zero run as count + 1 zero words. It can take
 // the next token of its row in the cycle of its last word, so literals stream at one per cycle.
-// The bank is reported complete in the cycle that writes the last word of the row.
+// A literal's data stays in the dispatcher's literal register, because a literal is always
+// written in the cycle after its token is taken. The bank is reported complete in the cycle that
+// writes the last word of the row.
 module dwc_row_decoder (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,7 +13,6 @@ module dwc_row_decoder (
   input  logic         load,
   input  logic         row_start,
   input  logic [4:0]   bank,
-  input  logic [127:0] token_data,
   input  logic         token_literal,
   input  logic [7:0]   token_count,
   input  logic         token_row_last,
@@ -20,7 +21,7 @@ module dwc_row_decoder (
   output logic         ready,
   output logic [4:0]   write_bank,
   output logic [7:0]   write_address,
-  output logic [127:0] write_data,
+  output logic [4:0]   literal_bank,
   output logic [4:0]   complete
 );
 
@@ -29,7 +30,6 @@ module dwc_row_decoder (
   logic         row_last;
   logic [7:0]   remaining;
   logic [4:0]   row_bank;
-  logic [127:0] data;
   logic         last_word;
   logic         gated_clk;
 
@@ -85,14 +85,9 @@ module dwc_row_decoder (
     end
   end
 
-  // The payload is taken on every gated edge, because only a literal's first cycle uses it.
-  always_ff @(posedge gated_clk) begin
-    data <= token_data;
-  end
-
   assign idle       = ~busy;
   assign ready      = ~busy | last_word;
-  assign write_data = literal ? data : 128'd0;
+  assign literal_bank = literal ? write_bank : 5'd0;
   assign complete   = (busy & last_word & row_last) ? write_bank : 5'd0;
 
 endmodule
