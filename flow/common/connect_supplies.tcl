@@ -1,0 +1,2 @@
+# Supplies of the buffers that placement added
+global_connect
