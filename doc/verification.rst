@@ -1,0 +1,288 @@
+Nylon-DWC verification
+======================
+
+The testbench ``tb/nylon_dwc_tb.sv`` drives ``nylon_dwc`` at its ports only. It was written from
+``interface.rst`` and ``plan.rst`` without reference to the RTL, and carries its own model of the
+token format, the window arithmetic and the canonical output encoding. Every beat on ``m_axis``
+is compared, in order, with the token that the model expects, and every AHB response is compared
+with the outcome that the specification gives. A bench run ends with ``BENCH PASS``, or with
+``BENCH FAIL`` and the first errors above it.
+
+A bit-exact reference model in Python (``model/dwc_model.py``) stands beside the bench. It
+decodes a token stream, computes the 3x3 depthwise window with zero padding, bias, 32-bit
+wrapping accumulation, ReLU and requantization, and encodes the result. ``model/make_cases.py``
+writes five small cases from it into ``tests/cases/``, and one bench run checks the design and the
+bench's own model against them.
+
+Testbench
+---------
+
+Stimulus
+~~~~~~~~
+
+A frame is built as a plane of int8 values per channel, then encoded into tokens as a sender
+would. The bench chooses how each channel is filled (all zero, one row, sparse, half, dense, or the
+patterns of the runs below) and how the rows are sent:
+
+* zero runs split into several tokens, and zero blocks sent as literals with an empty mask,
+* extra mask bits set on zero bytes, which the format allows,
+* junk in the ignored fields of zero-run tokens (``tdata[127:8]`` and ``tuser[15:0]``),
+* the four quads of a row sent in block order, quad by quad, or randomly interleaved,
+* idle cycles on ``s_axis`` between beats.
+
+The next frame's tokens are often queued before its START, so that the parser holds them. Every
+coefficient entry that a frame uses is loaded over AHB beforehand, and coefficients for the next
+frame are loaded into the other store while a frame runs.
+
+Scoreboard
+~~~~~~~~~~
+
+When START is issued, the bench decodes the frame's tokens as the engine must (masked-off bytes
+taken as zero, runs cut at the row end, TLAST ignored in favour of the position), records whether
+the frame is malformed, computes every output byte from the store that the START makes active,
+and appends the expected tokens to one queue. The ``m_axis`` monitor pops that queue on each
+handshake and reports the frame, group, row, block and quad of a mismatch.
+
+AHB master and the other slave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB master pipelines transfers as AHB-Lite allows, so a transfer's address phase can wait
+behind the previous data phase. The bench also models a second slave on the same bus.
+``ahb_hready`` is ``ahb_hreadyout`` during a data phase of ``nylon_dwc`` and the other slave's
+ready otherwise, and the other slave inserts random wait states. An address phase for
+``nylon_dwc`` is therefore sometimes held while ``ahb_hready`` is low, and the bench can place an
+address phase on any chosen edge after ``rst_ahb_n`` rises.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - Result stream
+     - Every beat equals the next expected token, and no beat arrives unexpected.
+       ``m_axis_tvalid`` stays high with a stable payload until the beat is taken.
+   * - Activation stream
+     - No beat is accepted while no frame runs, nor more than two beats beyond the tokens of the
+       frames started so far.
+   * - Core domain in reset
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low at every ``clk_core`` edge from the
+       assertion of ``rst_core_n`` to the second rising edge after its release.
+   * - AHB domain in reset
+     - ``ahb_hreadyout`` is high and ``irq`` low at every ``clk_ahb`` edge while ``rst_ahb_n`` is
+       low.
+   * - AHB responses
+     - Outside a data phase of this slave, ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY. An
+       ERROR takes two cycles, the first with ``ahb_hreadyout`` low. ``ahb_hrdata`` is zero
+       except in the last cycle of a read. Each transfer gets the response that the bench expects.
+   * - Registers
+     - Reads of ``CTRL``, ``WIDTH``, ``HEIGHT`` and ``GROUPS`` return the written fields.
+       ``STATUS.ACTIVE`` names the store of the last START, and ``STATUS.CORE_RESET`` is clear
+       while the core runs.
+   * - Frame end
+     - ``STATUS.BUSY`` never reads clear while a result token of the frame is outstanding. At the
+       end, ``IRQ.DONE`` is set, ``irq`` follows it when ``CTRL.IRQ_EN`` is set, and
+       ``STATUS.FORMAT_ERR`` matches the decode of the frame's tokens.
+   * - Interrupt
+     - ``irq`` is never high while ``CTRL.IRQ_EN`` is clear, and never rises again after
+       ``IRQ.DONE`` is cleared until another frame has sent its last token.
+   * - Latency
+     - The assertion inside ``dwc_part`` checks every pixel. The bench builds with
+       ``--assert`` so that it runs.
+
+Runs
+----
+
+Each run is one plusargs entry. The bench runs from the repository root, with
+``+period_ns=0.84175`` added last, which sets the ``clk_core`` period. ``clk_ahb`` runs at
+3.367 ns. Both resets are applied for twelve ``clk_ahb`` cycles at the start of every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 14 16
+
+   * - Plusargs
+     - What it checks
+     - Figures
+     - Review cases
+   * - ``+test=sparse``
+     - W = 1,024, H = 6, G = 2. Nonzero values lie on every third row of each quad, in runs of
+       blocks, so every window of every lane holds at most three nonzero taps and a row needs
+       about one input token per five pixels. Then W = 1,024, H = 3 with results nonzero only in
+       columns 16j to 16j+2, eight tokens for each such block.
+     - ``sparse_pixels_per_cycle``, ``sparse_ideal_pixels_per_cycle``,
+       ``column_pattern_cycles_per_pixel``
+     - R2, R5, R13
+   * - ``+test=workload``
+     - The peak workload. W = 1,024, H = 6, G = 2, every activation nonzero, while AHB loads all
+       256 entries of the other store. A frame of W = 4, H = 1, G = 16 then reads every entry
+       just loaded.
+     - ``dense_cycles_per_pixel``, ``dense_ideal_cycles_per_pixel``
+     - R3, R11
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Nine frames each: all-zero rows and lanes beside nonzero ones with positive and negative
+       biases, a dense lane beside sparse ones in every partition, W = 4 at H = 1 and 2, H = 3 at
+       three groups, then random geometry (W up to 64, H up to 6, G up to 3) and random densities.
+       Every sender option is on, ``s_axis`` has idle cycles and ``m_axis_tready`` is high three
+       cycles in four.
+     - none
+     - R1, R4, R15
+   * - ``+test=backpressure``
+     - ``m_axis_tready`` low for 3,000 cycles three tokens into a frame, then high 40% of the
+       time, low again for 1,500 cycles, and toggling every cycle in a second frame.
+     - none
+     -
+   * - ``+test=coeff``
+     - Frames of four groups at H = 1, 2 and 3 and of three groups at H = 8, each channel with its
+       own coefficients, then W = 1,024, H = 3, G = 3 with dense data.
+     - ``three_group_dense_cycles_per_pixel``
+     - R3, R14
+   * - ``+test=groups``
+     - Frames of 16 groups at H = 1, 2, 3 and 8, using all 256 entries of each store.
+     - none
+     - R8
+   * - ``+test=reset_core``
+     - ``rst_core_n`` alone, a third of the way through a frame, with a store write waiting for
+       the core. During the reset: ``STATUS``, a store write and a START (both ERROR), register
+       writes, and the next frame's tokens presented. A store write as the core leaves reset,
+       then the next frame from the kept store, then a frame from the other store without the
+       refused entry. Finally a START that meets a core reset.
+     - none
+     - R6, R7
+   * - ``+test=reset_ahb``
+     - ``rst_ahb_n`` alone, four times during a frame. Address phases on the first and second
+       edge after ``rst_ahb_n`` rises (ERROR, no effect) and on the third (OKAY), register reset
+       values, cleared holding registers, and a reset that meets a waiting store write. The frame
+       carries on, sets DONE, and the next frame reads the store loaded across the resets.
+     - none
+     - R6, R7, R16
+   * - ``+test=ahb``
+     - Register fields and reserved bits, every ERROR case (size, alignment, addresses outside the
+       map, START with W, H or G out of range, START while BUSY), IDLE and BUSY transfers, address
+       phases held by the other slave, and each row of requests that meet.
+     - none
+     -
+   * - ``+test=malformed``
+     - One frame per row of the malformed table, a clean frame between them (FORMAT_ERR must
+       clear at START), and next-frame tokens held in the input register.
+     - none
+     -
+   * - ``+test=vectors``
+     - The five cases of ``tests/cases/``. The bench's model must give the reference model's
+       tokens and FORMAT_ERR, and the design must give them too.
+     - none
+     -
+
+Every run also prints ``FIGURE cycles``, the ``clk_core`` cycles of the whole run.
+
+Rows of requests that meet are covered in ``+test=ahb`` as follows. Store writes while a frame
+runs go to the load store, and the next frame reads them. A store write and a START are issued
+back to back, and the frame must read the new entry. The first word of an entry is written twice,
+and the later value must reach the store. ``WIDTH``, ``HEIGHT`` and ``GROUPS`` are rewritten while
+BUSY. A stream of forty back-to-back writes of 1 to ``IRQ.DONE`` covers a frame end (the bench
+holds the last result token until the stream runs), and ``irq`` must be seen high during the
+stream. A stream of forty ``STATUS`` reads covers another frame end. Two STARTs are issued back
+to back, and the second must get ERROR without changing ``CTRL.IRQ_EN``.
+
+Figures
+-------
+
+Throughput is measured in ``clk_core`` cycles between the ``m_axis`` handshakes of a frame's
+first and last result tokens, with the first counted as cycle 0. A frame has W x H x G pixels
+(one pixel is 16 channels).
+
+* ``sparse_pixels_per_cycle`` is pixels divided by that count. The goal is at least 0.98.
+* ``dense_cycles_per_pixel`` and the other cycles-per-pixel figures are the count divided by
+  pixels. The goal for the dense figure is at most 3.06.
+
+The ideal figures give what the mask loop alone allows. A pixel needs ceil(n / 3) loop cycles for
+the lane with the most nonzero taps n in its partition, and at least one. The slowest partition's
+sum over the frame is the ideal cycle count. For dense data the top and bottom rows have six taps
+and take two cycles, so a six-row plane needs (4 x 3 + 2 x 2) / 6 = 2.67 cycles per pixel, a
+little less at the left and right columns.
+
+Results on the RTL
+~~~~~~~~~~~~~~~~~~
+
+Built with Verilator 5.046 (``--binary --timing --assert``), all twelve runs pass on the RTL, in
+3.5 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 18 20 20
+
+   * - Figure
+     - Run
+     - Measured
+     - Goal or ideal
+   * - ``sparse_pixels_per_cycle``
+     - sparse
+     - 0.9965
+     - at least 0.98 (ideal 1.0)
+   * - ``column_pattern_cycles_per_pixel``
+     - sparse
+     - 1.0042
+     - ideal 1.0
+   * - ``dense_cycles_per_pixel``
+     - workload
+     - 2.6685
+     - at most 3.06 (ideal 2.6654)
+   * - ``three_group_dense_cycles_per_pixel``
+     - coeff
+     - 2.3356
+     - ideal 2.33
+   * - ``cycles``
+     - workload
+     - 37,426
+     - under 50,000
+
+Over all twelve runs, 521 of the 526 line and branch points that Verilator counts in the RTL are
+reached.
+
+Reading of the specification
+----------------------------
+
+Where the specification leaves a detail open, the bench takes the reading below.
+
+* A domain is in reset up to and including the second rising edge after its reset port is
+  released. An AHB address phase sampled on that edge must get ERROR, and one sampled on the next
+  edge is the first access after the reset and must complete normally.
+* The parser may accept up to two beats past the tokens of the running frame (the two entries of
+  its skid buffer), and none once the frame has ended.
+* A ``STATUS`` read that meets a frame end is checked in a form that holds whether read data are
+  taken in the address or the data phase: a read that shows BUSY clear must end after DONE is
+  set, and one that shows BUSY set must start before DONE is set.
+* ``irq`` is taken as a combinational function of ``IRQ.DONE`` and ``CTRL.IRQ_EN``, with one
+  cycle of slack after a write to ``CTRL``.
+* ``ahb_hrdata`` in the last cycle of a read that gets ERROR is not checked.
+* A store write whose address phase comes as the core leaves reset may get either answer, but
+  ERROR must mean that the entry was not written. A later frame reads the entry.
+* The outcome of a store write that meets an AHB reset is not specified. The bench writes that
+  entry again before it is used, and every other entry must be intact.
+* The AHB resets fall in the middle of a frame, away from the corner in which DONE can be set a
+  second time.
+
+Each check above has been seen to fail once, by running a copy of the bench with one fault put in
+(a flipped result bit, rounding left out of the model, ``s_axis_tready`` seen high in reset, an
+ERROR's first cycle hidden, ``ahb_hreadyout`` seen low in reset, the expected response inverted,
+a second interrupt, a beat outside a frame, a corrupted reference token, FORMAT_ERR inverted, a
+payload changed under a stall). ``python3 model/dwc_model.py`` checks the model against the
+examples of ``interface.rst`` and fails when the rounding constant is left out.
+
+Building
+--------
+
+The bench builds with Verilator from the RTL files listed in ``design.json``, the macro models in
+``tb/macros/`` and the bench itself, with ``--binary --timing``. The RTL instantiates the kit's
+clock gate cell, so a standalone build also needs a behavioural model of ``ICGx1_ASAP7_75t_L``
+(a latch of ``ENA | SE`` while ``CLK`` is low, and ``GCLK = CLK & latch``), which is kept with the
+build outputs and not in the repository. The bench's model runs in two service processes and its
+loop bounds are variables, because Verilator otherwise inlines and unrolls the model at every
+call site and the generated code grows a hundredfold.
+
+For the gate-level runs the bench gives every variable an initial value, loads every coefficient
+entry that a frame uses, and judges the outputs only after the resets have been asserted for
+three ``clk_ahb`` cycles.
