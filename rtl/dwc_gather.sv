@@ -146,9 +146,8 @@ module dwc_gather (
             read_select  <= 3'b001;
             column_first <= 1'b0;
             column_last  <= column == {blocks_m1, 2'b10};
-            for (int i = 0; i < 3; i++) begin
-              phase[i] <= {phase[i][6:0], phase[i][7]};
-            end
+            phase        <= {phase[2][6:0], phase[2][7], phase[1][6:0], phase[1][7],
+                             phase[0][6:0], phase[0][7]};
           end else begin
             first       <= 1'b0;
             read_select <= lanes_two_more ? 3'b010 : 3'b001;
@@ -187,19 +186,13 @@ module dwc_gather (
                         | ({8{read_select[1]}} & target_two)
                         | ({8{read_select[2]}} & target_three);
 
-  always_comb begin
-    for (int b = 0; b < 5; b++) begin
-      bank_write[b]  = decoder_bank[0][b] | decoder_bank[1][b];
-      bank_enable[b] = bank_write[b] | (reading & window_banks[b]);
-      if (decoder_bank[0][b]) begin
-        bank_address[b] = decoder_address[0];
-      end else if (decoder_bank[1][b]) begin
-        bank_address[b] = decoder_address[1];
-      end else begin
-        bank_address[b] = read_address;
-      end
-      bank_write_data[b] = {128{decoder_literal[0][b] | decoder_literal[1][b]}} & literal_data;
-    end
+  for (genvar b = 0; b < 5; b++) begin : g_bank
+    assign bank_write[b]      = decoder_bank[0][b] | decoder_bank[1][b];
+    assign bank_enable[b]     = bank_write[b] | (reading & window_banks[b]);
+    assign bank_address[b]    = decoder_bank[0][b] ? decoder_address[0]
+                                : decoder_bank[1][b] ? decoder_address[1] : read_address;
+    assign bank_write_data[b] = {128{decoder_literal[0][b] | decoder_literal[1][b]}}
+                                & literal_data;
   end
 
   // Capture one edge after the read, with the rotation of the read cycle
@@ -214,35 +207,40 @@ module dwc_gather (
       capture_valid  <= reading;
       capture_parity <= read_address[0];
       capture_select <= {{centre[3:0], centre[4]}, centre, {centre[0], centre[4:1]}};
+    end
+  end
+
+  // A bank is never read and written in one cycle, and the decoders never share a bank.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       assert ((bank_write & window_banks & {5{reading}}) == 5'd0);
       assert ((decoder_bank[0] & decoder_bank[1]) == 5'd0);
     end
   end
 
-  logic [2:0][127:0] rotated;
-
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      rotated[i] = 128'd0;
-      for (int b = 0; b < 5; b++) begin
-        rotated[i] = rotated[i] | ({128{capture_select[i][b]}} & bank_read_data[b]);
-      end
-    end
-  end
-
   // Two words per window row, by block parity. Each byte's nonzero flag is stored beside it, so
   // that the mask loop's first cycle starts from a flag instead of an 8-input OR.
+  logic [2:0][127:0]      rotated;
+  logic [2:0][15:0]       rotated_nonzero;
   logic [2:0][1:0][127:0] cache;
   logic [2:0][1:0][15:0]  cache_nonzero;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      for (int p = 0; p < 2; p++) begin
-        if (capture_valid && (capture_parity == p[0])) begin
-          cache[i][p] <= rotated[i];
-          for (int k = 0; k < 16; k++) begin
-            cache_nonzero[i][p][k] <= |rotated[i][8 * k +: 8];
-          end
+  for (genvar i = 0; i < 3; i++) begin : g_cache_row
+    assign rotated[i] = ({128{capture_select[i][0]}} & bank_read_data[0])
+                        | ({128{capture_select[i][1]}} & bank_read_data[1])
+                        | ({128{capture_select[i][2]}} & bank_read_data[2])
+                        | ({128{capture_select[i][3]}} & bank_read_data[3])
+                        | ({128{capture_select[i][4]}} & bank_read_data[4]);
+
+    for (genvar k = 0; k < 16; k++) begin : g_byte
+      assign rotated_nonzero[i][k] = |rotated[i][8 * k +: 8];
+    end
+
+    for (genvar p = 0; p < 2; p++) begin : g_word
+      always_ff @(posedge clk) begin
+        if (capture_valid && (capture_parity == p)) begin
+          cache[i][p]         <= rotated[i];
+          cache_nonzero[i][p] <= rotated_nonzero[i];
         end
       end
     end
@@ -259,33 +257,33 @@ module dwc_gather (
   assign row_valid    = {bottom_valid, 1'b1, top_valid};
   assign column_valid = {~column_last, 1'b1, ~column_first};
 
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      slot_select[i][0] = {phase[i][0], phase[i][7:1]};
-      slot_select[i][1] = phase[i];
-      slot_select[i][2] = {phase[i][6:0], phase[i][7]};
-    end
-    for (int i = 0; i < 3; i++) begin
-      for (int j = 0; j < 3; j++) begin
-        window_column[i][j]  = 32'd0;
-        window_nonzero[i][j] = 4'd0;
-        for (int s = 0; s < 8; s++) begin
-          window_column[i][j] = window_column[i][j] | ({32{slot_select[i][j][s]}}
-                                & cache[i][s / 4][32 * (s % 4) +: 32]);
-          window_nonzero[i][j] = window_nonzero[i][j] | ({4{slot_select[i][j][s]}}
-                                 & cache_nonzero[i][s / 4][4 * (s % 4) +: 4]);
-        end
-      end
-    end
-  end
+  for (genvar i = 0; i < 3; i++) begin : g_window_row
+    assign slot_select[i][0] = {phase[i][0], phase[i][7:1]};
+    assign slot_select[i][1] = phase[i];
+    assign slot_select[i][2] = {phase[i][6:0], phase[i][7]};
 
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      for (int i = 0; i < 3; i++) begin
-        for (int j = 0; j < 3; j++) begin
-          window_taps[l][8 * (3 * i + j) +: 8] = window_column[i][j][8 * l +: 8];
-          window_mask[l][3 * i + j] = window_nonzero[i][j][l] & row_valid[i] & column_valid[j];
-        end
+    for (genvar j = 0; j < 3; j++) begin : g_window_column
+      logic [7:0][31:0] slot_column;
+      logic [7:0][3:0]  slot_nonzero;
+
+      for (genvar s = 0; s < 8; s++) begin : g_slot
+        assign slot_column[s]  = {32{slot_select[i][j][s]}}
+                                 & cache[i][s / 4][32 * (s % 4) +: 32];
+        assign slot_nonzero[s] = {4{slot_select[i][j][s]}}
+                                 & cache_nonzero[i][s / 4][4 * (s % 4) +: 4];
+      end
+
+      assign window_column[i][j] = slot_column[0] | slot_column[1] | slot_column[2]
+                                   | slot_column[3] | slot_column[4] | slot_column[5]
+                                   | slot_column[6] | slot_column[7];
+      assign window_nonzero[i][j] = slot_nonzero[0] | slot_nonzero[1] | slot_nonzero[2]
+                                    | slot_nonzero[3] | slot_nonzero[4] | slot_nonzero[5]
+                                    | slot_nonzero[6] | slot_nonzero[7];
+
+      for (genvar l = 0; l < 4; l++) begin : g_lane
+        assign window_taps[l][8 * (3 * i + j) +: 8] = window_column[i][j][8 * l +: 8];
+        assign window_mask[l][3 * i + j] = window_nonzero[i][j][l] & row_valid[i]
+                                           & column_valid[j];
       end
     end
   end

@@ -116,12 +116,12 @@ module dwc_lane #(
   logic               p_first;
   logic               p_last;
   logic               p_set;
-  logic [M-1:0][15:0] p_product;
+  logic signed [15:0] p_product [M];
   logic [31:0]        p_bias;
 
   always_ff @(posedge pipe_clk) begin
     for (int unsigned j = 0; j < M; j++) begin
-      p_product[j] <= 16'($signed(o_activation[j]) * $signed(o_weight[j]));
+      p_product[j] <= $signed(o_activation[j]) * $signed(o_weight[j]);
     end
     p_bias <= set_bias[o_set];
   end
@@ -134,10 +134,16 @@ module dwc_lane #(
   logic [15:0] a_scale;
   logic [4:0]  a_shift;
 
+  logic [M-1:0][31:0] p_extended;
+
+  for (genvar j = 0; j < M; j++) begin : g_extend
+    assign p_extended[j] = {{16{p_product[j][15]}}, p_product[j]};
+  end
+
   always_comb begin
     a_sum = p_first ? p_bias : a_accumulator;
     for (int unsigned j = 0; j < M; j++) begin
-      a_sum = a_sum + {{16{p_product[j][15]}}, p_product[j]};
+      a_sum = a_sum + p_extended[j];
     end
   end
 

@@ -39,14 +39,14 @@ module dwc_mask_loop #(
   assign source = first ? window_mask : mask;
 
   // Rank of each set bit among the set bits below it
-  always_comb begin
-    for (int unsigned k = 0; k < 9; k++) begin
-      logic [3:0] rank;
-      rank = ones(source, k);
-      issued[k] = source[k] & (rank < 4'(M));
-      for (int unsigned j = 0; j < M; j++) begin
-        pick[j][k] = source[k] & (rank == 4'(j));
-      end
+  for (genvar k = 0; k < 9; k++) begin : g_rank
+    logic [3:0] rank;
+
+    assign rank      = ones(source, k);
+    assign issued[k] = source[k] & (rank < 4'(M));
+
+    for (genvar j = 0; j < M; j++) begin : g_pick
+      assign pick[j][k] = source[k] & (rank == 4'(j));
     end
   end
 
@@ -59,15 +59,21 @@ module dwc_mask_loop #(
   end
 
   // Operand select
-  always_comb begin
-    for (int unsigned j = 0; j < M; j++) begin
-      operand_activation[j] = 8'd0;
-      operand_weight[j]     = 8'd0;
-      for (int unsigned k = 0; k < 9; k++) begin
-        operand_activation[j] = operand_activation[j] | ({8{pick[j][k]}} & window_taps[8 * k +: 8]);
-        operand_weight[j]     = operand_weight[j] | ({8{pick[j][k]}} & weights[8 * k +: 8]);
-      end
+  for (genvar j = 0; j < M; j++) begin : g_operand
+    logic [8:0][7:0] activation_term;
+    logic [8:0][7:0] weight_term;
+
+    for (genvar k = 0; k < 9; k++) begin : g_tap
+      assign activation_term[k] = {8{pick[j][k]}} & window_taps[8 * k +: 8];
+      assign weight_term[k]     = {8{pick[j][k]}} & weights[8 * k +: 8];
     end
+
+    assign operand_activation[j] = activation_term[0] | activation_term[1] | activation_term[2]
+                                   | activation_term[3] | activation_term[4] | activation_term[5]
+                                   | activation_term[6] | activation_term[7] | activation_term[8];
+    assign operand_weight[j] = weight_term[0] | weight_term[1] | weight_term[2] | weight_term[3]
+                               | weight_term[4] | weight_term[5] | weight_term[6]
+                               | weight_term[7] | weight_term[8];
   end
 
   // Cycles still needed after this one

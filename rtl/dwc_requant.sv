@@ -21,7 +21,16 @@ module dwc_requant (
 
   // R1: carry-save product, six levels of 3:2 compressors from 16 rows to 2
   localparam int unsigned Levels = 6;
-  localparam int unsigned RowCount [Levels + 1] = '{16, 11, 8, 6, 4, 3, 2};
+
+  // Rows left after a level: 16, 11, 8, 6, 4, 3, 2
+  function automatic int unsigned row_count(input int unsigned level);
+    int unsigned count;
+    count = 16;
+    for (int unsigned l = 0; l < level; l++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
 
   logic [46:0] row [Levels + 1][16];
   logic        r1_valid;
@@ -41,14 +50,14 @@ module dwc_requant (
       row[0][k] = {16'd0, accumulator[30:0] & {31{scale[k]}}} << k;
     end
     for (int unsigned l = 0; l < Levels; l++) begin
-      for (int unsigned g = 0; g < RowCount[l] / 3; g++) begin
+      for (int unsigned g = 0; g < row_count(l) / 3; g++) begin
         row[l + 1][2 * g] = row[l][3 * g] ^ row[l][3 * g + 1] ^ row[l][3 * g + 2];
         row[l + 1][2 * g + 1] = ((row[l][3 * g] & row[l][3 * g + 1])
                                  | (row[l][3 * g] & row[l][3 * g + 2])
                                  | (row[l][3 * g + 1] & row[l][3 * g + 2])) << 1;
       end
-      for (int unsigned r = 0; r < RowCount[l] % 3; r++) begin
-        row[l + 1][2 * (RowCount[l] / 3) + r] = row[l][3 * (RowCount[l] / 3) + r];
+      for (int unsigned r = 0; r < row_count(l) % 3; r++) begin
+        row[l + 1][2 * (row_count(l) / 3) + r] = row[l][3 * (row_count(l) / 3) + r];
       end
     end
   end

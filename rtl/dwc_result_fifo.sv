@@ -80,6 +80,12 @@ module dwc_result_fifo (
       stored           <= stored + {3'd0, into_storage} - {3'd0, from_storage};
       credit           <= credit_next;
       credit_available <= credit_next != 4'd0;
+    end
+  end
+
+  // Credits keep the storage from overflowing.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       assert (!(into_storage && !from_storage && (stored == 4'(Stored))));
     end
   end
