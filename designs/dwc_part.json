@@ -48,7 +48,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=sparse"
+      "+test=sparse",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=backpressure",
+      "+test=coeff",
+      "+test=groups",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=ahb",
+      "+test=malformed",
+      "+test=vectors"
     ],
     "instance": "dut.u_part0"
   },

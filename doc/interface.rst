@@ -121,7 +121,8 @@ it may stall forever, and only ``rst_core_n`` recovers.
 TLAST.
 
 Tokens are accepted only while a frame runs. ``s_axis_tready`` comes from a register and never
-depends on the inputs of the same cycle. After the START write completes, a sender may present
+depends on the stream inputs of the same cycle. The one exception is ``rst_core_n``, whose
+assertion forces it low at once, between clock edges (``m_axis_tvalid`` likewise). After the START write completes, a sender may present
 the frame's first token at once.
 
 Result stream (``m_axis``)
