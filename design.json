@@ -85,7 +85,7 @@
   "flow": {
     "config": "flow/nylon_dwc/config.mk",
     "sdc": [
-      "constraints/nylon_dwc_func.sdc"
+      "constraints/nylon_dwc.sdc"
     ]
   },
   "goal": {

@@ -9,11 +9,11 @@ gds = "build/nylon_dwc/results/asap7/nylon_dwc/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/nylon_dwc_func.sdc"]
+sdc = ["constraints/nylon_dwc.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/nylon_dwc_shift.sdc"]
+sdc = ["constraints/nylon_dwc.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
