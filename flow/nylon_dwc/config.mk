@@ -1,0 +1,73 @@
+export PLATFORM = asap7
+export DESIGN_NAME = nylon_dwc
+export DESIGN_NICKNAME = nylon_dwc
+
+export DWC_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export DWC_FLOW = $(DWC_ROOT)/flow
+
+# Partition abstract, from the partition's generate_abstract step
+export DWC_PART_VIEWS ?= $(DWC_ROOT)/build/dwc_part/results/asap7/dwc_part/base
+
+# Sources
+# dwc_part comes from its Liberty as a black box, so its own file is left out: slang would keep
+# its parameter on the instances, which the black box does not have. The partition's other
+# modules are read but not used.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(filter-out %/dwc_part.sv,$(sort $(wildcard $(DWC_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(DWC_ROOT)/constraints/nylon_dwc.sdc
+# ORFS unsets SDC_FILE after synthesis, and the tree step reads it again.
+export DWC_SDC_FILE = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 841.75
+
+# Partitions, coefficient stores and skew buffer
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(DWC_PART_VIEWS)/dwc_part.lef
+export MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                     $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(DWC_PART_VIEWS)/dwc_part_slow.lib
+export ADDITIONAL_GDS = $(wildcard $(DWC_PART_VIEWS)/6_final.gds)
+export GDS_ALLOW_EMPTY = fake.*$(if $(ADDITIONAL_GDS),,|dwc_part)
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(DWC_PART_VIEWS)/dwc_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(DWC_PART_VIEWS)/dwc_part_fast.lib
+
+# Synthesis
+# LVT gives the flops and the clock tree, SLVT is for the critical paths.
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Floorplan
+# The outline follows from the partition's LEF, so the hook writes DIE_AREA and CORE_AREA.
+export PRE_FLOORPLAN_TCL = $(DWC_FLOW)/nylon_dwc/outline.tcl
+export POST_FLOORPLAN_TCL = $(DWC_FLOW)/nylon_dwc/scan_swap.tcl
+export IO_CONSTRAINTS = $(DWC_FLOW)/nylon_dwc/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DWC_FLOW)/nylon_dwc/macros.tcl
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(DWC_FLOW)/nylon_dwc/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(DWC_FLOW)/nylon_dwc/scan_stitch.tcl
+export PLACE_PINS_ARGS = -exclude right:* -exclude top:*
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Clock tree and timing repair
+export HOLD_SLACK_MARGIN = 15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DWC_FLOW)/common/post_cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(DWC_FLOW)/nylon_dwc/supply_rc.tcl

@@ -1,0 +1,39 @@
+# Supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top grid
+# M1 to M6 feed the top's own cells as in the partition, and stop at the partitions, whose
+# obstructions cover M1 to M6. M7 runs over the whole core and lands on the partitions' M6 pins.
+# Its pairs take 1.2 um in every 10.8 um, which leaves about 150 of every 169 M7 tracks to the
+# north partitions' links. M8 and M9 are power only, and every 16 um bump pad covers two straps
+# of each net on M9.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 8.1 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 8.1 -offset 1.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Default V6 arrays stand 34 nm apart, and the deck wants 45.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+# Default V8 arrays break the GDS wire check.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Partitions
+# Their supply pins are the M6 straps, which the top's M7 straps cross.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells dwc_part -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# Stores and skew buffer
+# Their supply pins are M4 rails across the macro, which the M5 straps cross.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memories -layers {M4 M5}
