@@ -28,7 +28,9 @@ patterns of the runs below) and how the rows are sent:
 * extra mask bits set on zero bytes, which the format allows,
 * junk in the ignored fields of zero-run tokens (``tdata[127:8]`` and ``tuser[15:0]``),
 * the four quads of a row sent in block order, quad by quad, or randomly interleaved,
-* idle cycles on ``s_axis`` between beats.
+* idle cycles on ``s_axis`` between beats,
+* ``s_axis`` driven half a cycle after the edge instead of at the edge, so that a ready that
+  depends on the inputs of its own cycle would change between edges.
 
 The next frame's tokens are often queued before its START, so that the parser holds them. Every
 coefficient entry that a frame uses is loaded over AHB beforehand, and coefficients for the next
@@ -67,7 +69,9 @@ Checks in every run
        ``m_axis_tvalid`` stays high with a stable payload until the beat is taken.
    * - Activation stream
      - No beat is accepted while no frame runs, nor more than two beats beyond the tokens of the
-       frames started so far.
+       frames started so far. ``s_axis_tready`` never changes between two rising edges of
+       ``clk_core`` while ``rst_core_n`` stays high, so it cannot depend on the inputs of its own
+       cycle.
    * - Core domain in reset
      - ``s_axis_tready`` and ``m_axis_tvalid`` are low at every ``clk_core`` edge from the
        assertion of ``rst_core_n`` to the second rising edge after its release.
@@ -126,8 +130,8 @@ Each run is one plusargs entry. The bench runs from the repository root, with
      - Nine frames each: all-zero rows and lanes beside nonzero ones with positive and negative
        biases, a dense lane beside sparse ones in every partition, W = 4 at H = 1 and 2, H = 3 at
        three groups, then random geometry (W up to 64, H up to 6, G up to 3) and random densities.
-       Every sender option is on, ``s_axis`` has idle cycles and ``m_axis_tready`` is high three
-       cycles in four.
+       Every sender option is on, ``s_axis`` is driven half a cycle late with idle cycles, and
+       ``m_axis_tready`` is high three cycles in four.
      - none
      - R1, R4, R15
    * - ``+test=backpressure``
@@ -208,7 +212,7 @@ Results on the RTL
 ~~~~~~~~~~~~~~~~~~
 
 Built with Verilator 5.046 (``--binary --timing --assert``), all twelve runs pass on the RTL, in
-3.5 s together.
+3.3 s together.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +273,7 @@ Each check above has been seen to fail once, by running a copy of the bench with
 (a flipped result bit, rounding left out of the model, ``s_axis_tready`` seen high in reset, an
 ERROR's first cycle hidden, ``ahb_hreadyout`` seen low in reset, the expected response inverted,
 a second interrupt, a beat outside a frame, a corrupted reference token, FORMAT_ERR inverted, a
-payload changed under a stall). ``python3 model/dwc_model.py`` checks the model against the
+payload changed under a stall, a ready that follows ``s_axis_tvalid``). ``python3 model/dwc_model.py`` checks the model against the
 examples of ``interface.rst`` and fails when the rounding constant is left out.
 
 Building
@@ -285,4 +289,8 @@ call site and the generated code grows a hundredfold.
 
 For the gate-level runs the bench gives every variable an initial value, loads every coefficient
 entry that a frame uses, and judges the outputs only after the resets have been asserted for
-three ``clk_ahb`` cycles.
+three ``clk_ahb`` cycles. We ran the RTL from random starts in the same way (Verilator's
+``--x-initial unique`` with ``+verilator+rand+reset+2``, three seeds): every run passes with
+assertions off. With them on, the latency assertion in ``dwc_part`` fails at the first
+``clk_core`` edge of two of the seeds, before the reset has acted, because it is not held off
+during reset.

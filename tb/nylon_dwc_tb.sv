@@ -610,6 +610,9 @@ module nylon_dwc_tb;
   longint input_budget = 0;
   int     input_gap_percent = 0;
   logic   input_flush = 1'b0;
+  logic   late_drive = 1'b0;
+  logic         drive_valid = 1'b0;
+  token_t       drive_token = '0;
   int     ready_percent = 100;
   int     ready_stall = 0;
   logic   ready_alternate = 1'b0;
@@ -650,18 +653,16 @@ module nylon_dwc_tb;
     end
     if (input_flush) begin
       input_queue.delete();
-      s_axis_tvalid <= 1'b0;
+      drive_valid = 1'b0;
       input_flush = 1'b0;
     end else if (!s_axis_tvalid || s_axis_tready) begin
-      if (input_queue.size() != 0 && random_below(TRAFFIC, 100) >= input_gap_percent) begin
-        s_axis_tvalid <= 1'b1;
-        s_axis_tdata <= input_queue[0].data;
-        s_axis_tuser <= input_queue[0].user;
-        s_axis_tdest <= input_queue[0].dest;
-        s_axis_tlast <= input_queue[0].last;
-      end else begin
-        s_axis_tvalid <= 1'b0;
-      end
+      drive_valid = input_queue.size() != 0 && random_below(TRAFFIC, 100) >= input_gap_percent;
+      if (drive_valid)
+        drive_token = input_queue[0];
+    end
+    if (!late_drive) begin
+      s_axis_tvalid <= drive_valid;
+      {s_axis_tlast, s_axis_tdest, s_axis_tuser, s_axis_tdata} <= drive_token;
     end
 
     // result stream
@@ -688,6 +689,26 @@ module nylon_dwc_tb;
     end else begin
       m_axis_tready <= random_below(TRAFFIC, 100) < ready_percent;
     end
+  end
+
+  // In some runs the activation stream changes half a cycle after the edge, so that a ready that
+  // depends on the inputs of its own cycle shows up as a change between edges
+  always @(negedge clk_core) begin : late_driver
+    if (late_drive) begin
+      s_axis_tvalid <= drive_valid;
+      {s_axis_tlast, s_axis_tdest, s_axis_tuser, s_axis_tdata} <= drive_token;
+    end
+  end
+
+  logic tready_after_edge = 1'b0;
+  logic reset_after_edge = 1'b0;
+
+  always @(posedge clk_core) begin : tready_watch
+    if (core_checks && reset_after_edge && rst_core_n && s_axis_tready !== tready_after_edge)
+      error("s_axis_tready changed between clock edges");
+    #0.05;
+    tready_after_edge = s_axis_tready;
+    reset_after_edge = rst_core_n;
   end
 
   // AHB master, "other slave" and monitor on clk_ahb
@@ -1540,6 +1561,7 @@ module nylon_dwc_tb;
     split_percent = 20;
     extra_mask_percent = 3;
     run_junk = 1'b1;
+    late_drive = 1'b1;
     input_gap_percent = 15;
     ready_percent = 75;
     reg_write(CTRL, 32'h2, 1'b0);
