@@ -145,7 +145,8 @@ Each run is one plusargs entry. The bench runs from the repository root, with
      - ``three_group_dense_cycles_per_pixel``
      - R3, R14
    * - ``+test=groups``
-     - Frames of 16 groups at H = 1, 2, 3 and 8, using all 256 entries of each store.
+     - Frames of 16 groups at H = 1, 2, 3 and 8, using all 256 entries of each store, then
+       W = 4, H = 1,024.
      - none
      - R8
    * - ``+test=reset_core``
@@ -164,9 +165,10 @@ Each run is one plusargs entry. The bench runs from the repository root, with
      - none
      - R6, R7, R16
    * - ``+test=ahb``
-     - Register fields and reserved bits, every ERROR case (size, alignment, addresses outside the
-       map, START with W, H or G out of range, START while BUSY), IDLE and BUSY transfers, address
-       phases held by the other slave, and each row of requests that meet.
+     - Register fields and reserved bits, every ERROR case (size and alignment on registers,
+       holding registers, the entry write and START, addresses outside the map, START with W, H or
+       G out of range, START while BUSY), IDLE and BUSY transfers, address phases held by the
+       other slave, and each row of requests that meet.
      - none
      -
    * - ``+test=malformed``
@@ -212,7 +214,7 @@ Results on the RTL
 ~~~~~~~~~~~~~~~~~~
 
 Built with Verilator 5.046 (``--binary --timing --assert``), all twelve runs pass on the RTL, in
-3.3 s together.
+4.0 s together.
 
 .. list-table::
    :header-rows: 1

@@ -1672,6 +1672,13 @@ module nylon_dwc_tb;
         load_entries(0, 256, COEF_RANDOM);
       wait_frame_end();
     end
+
+    // the largest height, so that the ring turns many times within one plane
+    set_geometry(4, 1024, 1);
+    new_frame(4, 1024, 1);
+    fill(FRAME_RANDOM);
+    encode_source();
+    run_frame();
   endtask
 
   // Core reset alone, in mid-traffic
@@ -1941,6 +1948,8 @@ module nylon_dwc_tb;
     ahb_write_sized(STORE + 14'h058, ~entry[95:64], 3'd0, 1'b1);
     reg_write(STORE + 14'h05A, ~entry[127:96], 1'b1);
     reg_write(STORE + 14'h05C, entry[127:96], 1'b0);
+    ahb_write_sized(STORE + 14'h05C, ~entry[127:96], 3'd0, 1'b1);
+    ahb_write_sized(STORE + 14'h05C, ~entry[127:96], 3'd3, 1'b1);
     if (store_model[1][5] !== entry)
       error("bench: store model of entry 5");
     for (int c = 0; c < 16; c++)
@@ -1956,6 +1965,12 @@ module nylon_dwc_tb;
       reg_write(GROUPS, bad_geometry[i][2], 1'b0);
       reg_write(CTRL, 32'h3, 1'b1);
     end
+    reg_write(WIDTH, 32'd8, 1'b0);
+    reg_write(HEIGHT, 32'd2, 1'b0);
+    reg_write(GROUPS, 32'd1, 1'b0);
+    ahb_write_sized(CTRL, 32'h3, 3'd0, 1'b1);
+    ahb_write_sized(CTRL, 32'h3, 3'd1, 1'b1);
+    reg_write(CTRL + 14'h2, 32'h3, 1'b1);
     check_registers();
     reg_check(STATUS, 32'd0);
 
