@@ -1116,7 +1116,7 @@ module nylon_dwc_tb;
   endfunction
 
   // Nonzero values only on every third row of a quad, so that a window never holds more than
-  // three. Within an active row they come in runs of blocks, as a ReLU map does.
+  // three. Within an active row they come in runs of blocks.
   function automatic void fill_row_sparse(int phase);
     logic on;
     int left;
