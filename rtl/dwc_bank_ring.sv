@@ -72,8 +72,8 @@ module dwc_bank_ring (
     end
   end
 
-  // Window read enables and row validity, registered for the bank pins; they trail the centre
-  // by one cycle, which the idle cycle after each row covers.
+  // Window read enables and row validity are registered for the bank pins. They trail the
+  // centre by one cycle, which the idle cycles after each row cover.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_banks <= 5'd0;
