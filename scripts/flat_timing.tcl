@@ -1,0 +1,180 @@
+# Flat timing of the top with every partition copy, in OpenSTA
+# Run with ::argv set to: MODE CORNER SDC TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF
+# (a SPEF given as "none" leaves wires and clocks ideal, for trials on synthesized netlists)
+
+proc fail {message} {
+  puts "FLAT FAIL: $message"
+  exit 1
+}
+
+if {[llength $::argv] != 7} {
+  fail "expected MODE CORNER SDC TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF, got: $::argv"
+}
+lassign $::argv mode corner sdc top_netlist top_spef part_netlist part_spef
+if {$mode ni {func shift}} {
+  fail "mode $mode is neither func nor shift"
+}
+# Sign-off's ASAP7 corners, by name or by role
+set roles {SS slow FF fast TT typical slow slow fast fast typical typical}
+if {![dict exists $roles $corner]} {
+  fail "corner $corner is not one of [dict keys $roles]"
+}
+set role [dict get $roles $corner]
+foreach file [list $sdc $top_netlist $part_netlist] {
+  if {![file isfile $file]} {
+    fail "$file does not exist"
+  }
+}
+set parasitics [expr {$top_spef ne "none" || $part_spef ne "none"}]
+if {$parasitics} {
+  foreach file [list $top_spef $part_spef] {
+    if {![file isfile $file]} {
+      fail "$file does not exist (give both parasitics files, or none for a trial)"
+    }
+  }
+}
+
+# Libraries of the corner
+set flow_home /opt/orfs/flow
+if {[info exists ::env(FLOW_HOME)]} {
+  set flow_home $::env(FLOW_HOME)
+}
+set lib_dir $flow_home/platforms/asap7/lib/NLDM
+set tag [dict get {slow SS fast FF typical TT} $role]
+set libraries {}
+foreach vt {LVT RVT SLVT} {
+  foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    lappend libraries $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date
+  }
+}
+# The macros have a typical view only, which the SDC derates.
+lappend libraries $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_128x64.lib
+foreach library $libraries {
+  if {![file isfile $library]} {
+    fail "$library does not exist"
+  }
+  read_liberty $library
+}
+
+# Netlists
+proc first_module {file} {
+  set stream [open $file]
+  set text [read $stream 100000]
+  close $stream
+  if {![regexp {(?:^|\n)\s*module\s+(\S+?)\s*[(;]} $text -> name]} {
+    fail "$file holds no module"
+  }
+  return $name
+}
+set top [first_module $top_netlist]
+set part [first_module $part_netlist]
+if {[catch {
+  read_verilog $top_netlist
+  read_verilog $part_netlist
+  link_design $top
+} message]} {
+  fail "cannot link $top: $message"
+}
+
+set copies {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq $part} {
+    lappend copies [get_full_name $cell]
+  }
+}
+if {![llength $copies]} {
+  fail "$top holds no copy of $part"
+}
+puts "$top with [llength $copies] copies of $part ([join [lsort $copies] {, }]), mode $mode, corner $corner"
+
+# Parasitics, the partition's once for each copy
+if {$parasitics} {
+  read_spef $top_spef
+  foreach copy $copies {
+    read_spef -path $copy $part_spef
+  }
+} else {
+  puts "no parasitics: ideal wires and clocks"
+}
+
+# Constraints of the mode. Port budgets count from the built tree once parasitics are in.
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
+set ::env(SIGNOFF_ROLE) $role
+if {$parasitics} {
+  set ::clock_tree_built 1
+}
+if {[catch {read_sdc $sdc} message]} {
+  fail "cannot read $sdc: $message"
+}
+if {$parasitics} {
+  set_propagated_clock [all_clocks]
+}
+
+# Worst endpoint of each region pair
+# A path is placed by the copy that holds its startpoint and its endpoint, so "top -> u_part0"
+# crosses into that copy and "u_part0" stays inside it.
+proc region {pin copies} {
+  set name [get_full_name $pin]
+  foreach copy $copies {
+    if {[string match "$copy/*" $name]} {
+      return $copy
+    }
+  }
+  return top
+}
+
+set verdict PASS
+set worst_paths {}
+foreach {check side} {setup max hold min} {
+  set worst [sta::worst_slack_cmd $side]
+  set total [sta::total_negative_slack_cmd $side]
+  puts ""
+  puts "$check: WNS [sta::format_time $worst 1] ps, TNS [sta::format_time $total 1] ps"
+  if {$worst < 0} {
+    set verdict FAIL
+  }
+
+  set regions {}
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+    set from [region [get_property $path_end startpoint] $copies]
+    set to [region [get_property $path_end endpoint] $copies]
+    set key [expr {$from eq $to ? $from : "$from -> $to"}]
+    set slack [$path_end slack]
+    if {![dict exists $regions $key]} {
+      dict set regions $key [list 0 0 $slack $path_end]
+    }
+    lassign [dict get $regions $key] count failing least worst_end
+    incr count
+    if {$slack < 0} {
+      incr failing
+    }
+    if {$slack < $least} {
+      set least $slack
+      set worst_end $path_end
+    }
+    dict set regions $key [list $count $failing $least $worst_end]
+  }
+
+  puts [format "  %-22s %10s %10s %12s" region endpoints failing "worst (ps)"]
+  foreach key [lsort [dict keys $regions]] {
+    lassign [dict get $regions $key] count failing least worst_end
+    puts [format "  %-22s %10d %10d %12s" $key $count $failing [sta::format_time $least 1]]
+    # Path ends last only until the next search, so the report is kept as text.
+    sta::redirect_string_begin
+    sta::report_path_end $worst_end
+    lappend worst_paths "$check, $key" [sta::redirect_string_end]
+  }
+}
+
+puts ""
+puts "FLAT $verdict: mode $mode, corner $corner"
+
+puts ""
+puts "Worst paths"
+foreach {title report} $worst_paths {
+  puts ""
+  puts "Worst $title"
+  puts $report
+}
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
