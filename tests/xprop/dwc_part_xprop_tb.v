@@ -1,4 +1,4 @@
-// Four-state run of dwc_part: reset, then idle inputs, with no unknown control output
+// Four-state run of dwc_part through reset and idle cycles, watching the control outputs
 `timescale 1ns/1ps
 
 module dwc_part_xprop_tb;

@@ -1,4 +1,4 @@
-// Four-state run of nylon_dwc: both resets, then idle inputs, with no unknown control output
+// Four-state run of nylon_dwc through both resets and idle cycles, watching the control outputs
 `timescale 1ns/1ps
 
 module nylon_dwc_xprop_tb;
