@@ -98,8 +98,11 @@ check-latency:
 # Power of the sparse run beside the peak workload's, and its IR drop through both levels.
 # Sign-off's own power and ir checks measure the sparse run here, so their verdict on the
 # per-level limit is left to the sums below.
+POWER_PART_SPARSE = $(CHECKS_WORK)/power/dwc_part-sparse
+POWER_TOP_SPARSE = $(CHECKS_WORK)/power/nylon_dwc-sparse
+
 check-power:
-	-cd $(CHECKS_ROOT) && signoff run tests/power/dwc_part_sparse.toml --only power,ir -j 2
-	-cd $(CHECKS_ROOT) && signoff run tests/power/nylon_dwc_sparse.toml --only power,ir -j 2
-	python3 $(CHECKS_ROOT)/scripts/power_sparse.py $(PART_SIGNOFF) $(PART_SIGNOFF)-sparse $(TOP_SIGNOFF) $(TOP_SIGNOFF)-sparse
-	python3 $(CHECKS_ROOT)/scripts/ir_total.py --run sparse $(PART_SIGNOFF)-sparse/report.json $(TOP_SIGNOFF)-sparse/report.json
+	-cd $(CHECKS_ROOT) && signoff run tests/power/dwc_part_sparse.toml --only power,ir -j 2 --out $(POWER_PART_SPARSE)
+	-cd $(CHECKS_ROOT) && signoff run tests/power/nylon_dwc_sparse.toml --only power,ir -j 2 --out $(POWER_TOP_SPARSE)
+	python3 $(CHECKS_ROOT)/scripts/power_sparse.py $(PART_SIGNOFF) $(POWER_PART_SPARSE) $(TOP_SIGNOFF) $(POWER_TOP_SPARSE)
+	python3 $(CHECKS_ROOT)/scripts/ir_total.py --run sparse $(POWER_PART_SPARSE)/report.json $(POWER_TOP_SPARSE)/report.json

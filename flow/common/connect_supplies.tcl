@@ -1,2 +1,0 @@
-# Supplies of the buffers that placement added
-global_connect
