@@ -278,6 +278,7 @@ module dwc_part #(
   logic [3:0]        check_result_pointer;
   logic [31:0]       check_latency;
   logic              check_window_sparse;
+  logic              check_armed;
 
   function automatic logic at_most_three(input logic [8:0] bits);
     logic [3:0] total;
@@ -297,6 +298,14 @@ module dwc_part #(
 
   assign check_latency = check_cycle + 32'd1 - check_read[check_result_pointer];
 
+  // A simulation that starts from random values must not judge the check before a reset has
+  // acted, so it arms once the reset port has been seen low.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       check_cycle          <= 32'd0;
@@ -314,6 +323,8 @@ module dwc_part #(
       end
       if (result_valid[0]) begin
         check_result_pointer <= check_result_pointer + 4'd1;
+      end
+      if (result_valid[0] && check_armed && rst_core_n) begin
         assert (!check_sparse[check_result_pointer] || check_latency <= 32'd12);
         assert (result_valid == 4'b1111);
       end

@@ -92,6 +92,7 @@ module dwc_token_fifo (
       read_pointer  <= 3'd0;
       count_q       <= 4'd0;
       out_valid     <= 1'b0;
+      m_axis_tlast  <= 1'b0;
     end else begin
       write_pointer <= write_pointer + {2'd0, write_a} + {2'd0, write_b};
       if (load) begin
@@ -99,7 +100,8 @@ module dwc_token_fifo (
       end
       count_q <= count_q + {3'd0, write_a} + {3'd0, write_b} - {3'd0, load};
       if (load) begin
-        out_valid <= 1'b1;
+        m_axis_tlast <= head[131];
+        out_valid    <= 1'b1;
       end else if (m_axis_tready) begin
         out_valid <= 1'b0;
       end
@@ -111,7 +113,6 @@ module dwc_token_fifo (
       m_axis_tdata   <= head[127:0];
       m_axis_tuser   <= head[128] ? {1'b1, 16'd0} : {1'b0, head_mask};
       m_axis_tdest   <= head[130:129];
-      m_axis_tlast   <= head[131];
       out_frame_last <= head[132];
     end
   end

@@ -1,0 +1,45 @@
+# Nylon-DWC build: RTL checks, both layout levels, sign-off and the hand-off views
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR ?= /tmp
+
+include flow/dwc_part.mk
+include flow/nylon_dwc.mk
+include tests/checks.mk
+
+SIGNOFF_CORES ?= 8
+SIGNOFF_OUT = build/signoff-ci
+
+.PHONY: help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks views
+
+help:
+	@echo "make ci          CI: lock, design, bench and mutants; the partition through global placement with its"
+	@echo "                 floorplan and constraint checks; signoff --early on both levels"
+	@echo "make signoff     both levels to GDS, signoff run at each level, and the project's own checks"
+	@echo "make views       hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) under build/views"
+
+# CI
+ci: ci-function ci-partition ci-early
+
+ci-function:
+	signoff run signoff/nylon_dwc.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/nylon_dwc
+	signoff run signoff/dwc_part.toml --only lock,design -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dwc_part
+
+ci-partition: dwc_part-place
+
+ci-early: dwc_part-place nylon_dwc-synth
+	signoff run signoff/dwc_part.toml --early $(DWC_PART_RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
+	signoff run signoff/nylon_dwc.toml --early $(NYLON_DWC_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
+
+# Sign-off of both levels, from a clean checkout to GDS
+signoff: signoff-dwc_part signoff-nylon_dwc own-checks
+
+signoff-dwc_part: dwc_part-final
+	signoff run signoff/dwc_part.toml -j $(SIGNOFF_CORES)
+
+signoff-nylon_dwc: nylon_dwc-final
+	signoff run signoff/nylon_dwc.toml -j $(SIGNOFF_CORES)
+
+own-checks: check-scan check-xprop check-flat check-slvt check-ir check-latency check-power
