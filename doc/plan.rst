@@ -76,6 +76,10 @@ head token goes:
   allocated to the row;
 * otherwise to the decoder that holds the row, once it can take another token.
 
+Rows alternate between the decoders across planes and frames, since the partition does not see
+frame boundaries, and the plane's end comes from ``cfg_rows_m1`` (``tok_plane_last`` is not
+needed). One literal register, shared by both decoders, holds the data of the token just taken,
+since a literal is written in the cycle after it is taken and only one token is taken a cycle.
 A decoder holds one token and writes one 128-bit word per cycle at block address 0 to W/4-1 of its
 bank: the literal's data, or ``count + 1`` zero words. When the token with ``row_last`` has been
 written, the bank is marked complete. The two decoders write different banks, and a bank is never
@@ -108,8 +112,9 @@ the pixel being issued and the number *r* of loop cycles that it still needs, th
 
 **Read policy.** Every cycle of a row the gather reads the three window banks at the block that
 holds column *t* + 1 of the target window *t* = n + 3 - r. In the first cycle of a pixel, *r* is
-taken as 1, because the pixel's own tap count is not yet in a register. Reads past column W-1 and
-reads of padding rows are disabled. The address and enables therefore come only from registers
+taken as 1, because the pixel's own tap count is not yet in a register. Reads of padding rows are
+disabled. A target past column W-1 reads the row's last block again, which keeps the end of a row
+at the same latency as its middle (11 rather than 12 cycles). The address and enables therefore come only from registers
 (the column counters and the mask registers).
 
 The data are registered one edge after the read, behind the 5:3 rotation mux, in a cache of two
@@ -119,7 +124,14 @@ spans at most two blocks, and the read target is never more than three columns a
 oldest column that a waiting pixel needs, so two words per row suffice.
 
 At the start of a row, and after a stall, the gather spends two cycles priming the cache with the
-reads for windows n+1 and n+2 before it issues the first pixel.
+reads for the next two pixels to be issued, so the first pixel's newest block is always read
+again after a stall. The bank ring sees the end of a row one cycle late, which keeps its counters
+out of the loop's timing paths, and the gather waits that one cycle at each row start.
+
+The cache also holds a nonzero flag for each of its bytes, so the loop's first cycle does not
+compare bytes. No register holds a pixel's taps while it is in the loop. The loop reads them from
+the cache in every cycle, since the gather never overwrites a pixel's two blocks before the pixel
+leaves the loop.
 
 **Mask loop.** In a pixel's first cycle each lane takes its nine taps (byte *l* of column x-1+j of
 window row i, tap 3i+j) and their nonzero mask from the cache. Every cycle, each lane picks its
@@ -153,16 +165,20 @@ pixel's first operands (stage O):
    * - A
      - ``acc = (first ? bias : acc) + p0 + p1 + p2``, 32 bits, wrapping.
    * - R1
-     - After the pixel's last issue: ReLU, and the two partial products of the 31-bit value by
-       the low and high bytes of ``scale``.
+     - After the pixel's last issue: the product of the accumulator by ``scale``, reduced to a sum
+       word and a carry word.
    * - R2
-     - Sum of the partial products and the rounding constant (48 bits).
+     - The sum of the two words (48 bits), and ReLU (zero when the accumulator is negative).
    * - R3
-     - Shift by 0 to 31 and saturation to 127.
+     - Rounding shift ``((({P, 0} >> shift) + 1) >> 1)``, which equals
+       ``(P + round) >> shift`` without a 48-bit rounding add, and saturation to 127.
    * - Port
      - Result register at the partition port (the head of the result FIFO).
 
-The lane's clock gate is enabled while any stage holds a valid pixel.
+The pixel's bias is registered with its products (P), and its scale and shift with the
+accumulator (A), so later stages need no set select. The lane's clock gate is enabled while any
+stage holds a valid pixel. The partition has 15 clock gates: one per lane pipeline, one per
+coefficient set (eight), one per row decoder and one for the shared literal register.
 
 Coefficient sets
 ~~~~~~~~~~~~~~~~
@@ -191,7 +207,9 @@ The requirement is at most 12 cycles from the read of a window's last row to the
 the partition port, for a window of at most three nonzero taps.
 
 We count from the read edge of the window's newest block, in the last read of that block before
-the pixel is issued, to the edge at which the result enters the port register. With the read two
+the pixel is issued, to the edge at which the result is written into the result FIFO, which is
+the port register when the FIFO is empty. Time that a result waits in the FIFO behind a stalled
+port is not counted. With the read two
 cycles ahead of the issue and a pixel that spends d cycles in the loop, the stages give:
 
 .. list-table::
