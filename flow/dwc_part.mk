@@ -21,25 +21,29 @@ DWC_PART_ORFS = taskset -c $(DWC_PART_CPUS) $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(DWC_PART_THREADS) \
 	DONT_USE_CELLS='$(DWC_PART_DONT_USE)'
 
-# Hooks that ORFS does not track, with the first stage that sources each. A hook newer than its
-# stage's database removes that database, so the flow restarts there.
-DWC_PART_HOOKS = \
-	2_1_floorplan:flow/common/scan_swap.tcl \
-	3_1_place_gp_skip_io:flow/common/scan_stitch.tcl \
-	3_5_place_dp:flow/common/connect_supplies.tcl \
-	4_1_cts:flow/common/post_cts.tcl
+# Inputs that ORFS does not track, each with the first result that depends on it. An input newer
+# than its result removes that result, so the flow restarts there.
+DWC_PART_INPUTS = \
+	1_1_yosys_canonicalize.rtlil:flow/dwc_part/synth.mk \
+	2_1_floorplan.odb:flow/dwc_part/config.mk \
+	2_1_floorplan.odb:flow/common/scan_swap.tcl \
+	3_1_place_gp_skip_io.odb:flow/common/scan_stitch.tcl \
+	3_5_place_dp.odb:flow/common/post_place.tcl \
+	4_1_cts.odb:flow/dwc_part/cts.mk \
+	4_1_cts.odb:flow/common/pre_cts.tcl \
+	4_1_cts.odb:flow/common/post_cts.tcl
 
 define dwc_part_restart
-	@for entry in $(DWC_PART_HOOKS); do \
-	  stage=$${entry%%:*}; hook=$(DWC_PART_ROOT)/$${entry#*:}; \
-	  odb=$(DWC_PART_RESULTS)/$$stage.odb; \
-	  if [ -f $$odb ] && [ $$hook -nt $$odb ]; then echo "$$hook changed: rerun from $$stage"; rm -f $$odb; fi; \
+	@for entry in $(DWC_PART_INPUTS); do \
+	  result=$(DWC_PART_RESULTS)/$${entry%%:*}; input=$(DWC_PART_ROOT)/$${entry#*:}; \
+	  if [ -f $$result ] && [ $$input -nt $$result ]; then echo "$$input changed: rerun from $$(basename $$result)"; rm -f $$result; fi; \
 	done
 endef
 
 .PHONY: dwc_part-synth dwc_part-place dwc_part-route dwc_part-final dwc_part-checks dwc_part-picture
 
 dwc_part-synth:
+	$(dwc_part_restart)
 	$(DWC_PART_ORFS) synth
 
 define dwc_part_checks

@@ -1,0 +1,3 @@
+# Clock wires on M5
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on M4 to M6.
+set_wire_rc -clock -layer M5
