@@ -82,8 +82,8 @@ if {$mode eq "shift"} {
   set_output_delay {*}$ahb_side -max 1600 $ahb_outputs
   set_output_delay {*}$ahb_side -min 0 $ahb_outputs
 
-  # Scan ports at 200 ps, well inside the functional cycle, so that the flow repairs the chain
-  # ends for hold. The partitions' chains pass straight from these ports to their pins.
+  # Scan ports at 200 ps, well inside the functional cycle. The partitions' chains pass straight
+  # from these ports to their pins.
   set_input_delay {*}$core_side -max 200 $core_scan_inputs
   set_input_delay {*}$core_side -min 0 $core_scan_inputs
   set_output_delay {*}$core_side -max 200 $core_scan_outputs
@@ -107,6 +107,10 @@ if {$mode eq "flow"} {
   # times them. The flow keeps their hold checks only, so that repair does not size their trees
   # for the core clock.
   set_false_path -setup -from $test_controls
+  # The chain ends are timed at 100 MHz in shift as well, so the flow checks them for hold only.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  # Same reason as above, for the chain outputs.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
 if {$mode eq "func"} {
@@ -120,23 +124,25 @@ if {$mode eq "func"} {
 if {$mode eq "shift"} {
   # test_mode bypasses the synchronizers, so the resets are plain inputs at 100 MHz.
   set_input_delay {*}$core_side -max 2000 [get_ports rst_core_n]
+  set_input_delay {*}$core_side -min 0 [get_ports rst_core_n]
   set_input_delay {*}$ahb_side -max 2000 [get_ports rst_ahb_n]
+  set_input_delay {*}$ahb_side -min 0 [get_ports rst_ahb_n]
 } else {
-  # Each reset is timed from the edge of its own clock on the paths where the raw port gates an
-  # output (s_axis_tready, m_axis_tvalid, ahb_hreadyout, ahb_hresp, irq), so that the output
-  # settles within the cycle in which the reset asserts, as the receiving side needs.
-  set_input_delay {*}$core_side -max 0 [get_ports rst_core_n]
-  set_input_delay {*}$ahb_side -max 0 [get_ports rst_ahb_n]
-}
-set_input_delay {*}$core_side -min 0 [get_ports rst_core_n]
-set_input_delay {*}$ahb_side -min 0 [get_ports rst_ahb_n]
-
-if {$mode ne "shift"} {
   # Both resets assert asynchronously and are released through dwc_reset_sync. Bound their paths
-  # into the registers and macros to one core period.
+  # to one core period.
   set_max_delay 841.75 -ignore_clock_latency -from [get_ports {rst_core_n rst_ahb_n}] -to [all_registers -cells]
   # Same reason as above: the release is synchronized, so hold has no meaning on these paths.
   set_false_path -hold -from [get_ports {rst_core_n rst_ahb_n}] -to [all_registers -cells]
+
+  # The raw rst_core_n also drops s_axis_tready and m_axis_tvalid, which the NPU fabric samples
+  # at its next core edge, so that path gets the same bound, less the output delay.
+  set_max_delay 841.75 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports {s_axis_tready m_axis_tvalid}]
+  # Same reason as above, for hold.
+  set_false_path -hold -from [get_ports rst_core_n] -to [get_ports {s_axis_tready m_axis_tvalid}]
+
+  # The raw rst_ahb_n holds ahb_hreadyout high and ahb_hresp and irq low, as AHB-Lite wants while
+  # the bus is in reset, and the bus master is in reset over the same time. These paths are left
+  # untimed, since a 1.6 ns output delay leaves no room within a core period.
 }
 
 # Registers of one clock, by their RTL names

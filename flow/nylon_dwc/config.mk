@@ -48,6 +48,7 @@ export PRE_FLOORPLAN_TCL = $(DWC_FLOW)/nylon_dwc/outline.tcl
 export POST_FLOORPLAN_TCL = $(DWC_FLOW)/nylon_dwc/scan_swap.tcl
 export IO_CONSTRAINTS = $(DWC_FLOW)/nylon_dwc/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DWC_FLOW)/nylon_dwc/macros.tcl
+export POST_MACRO_PLACE_TCL = $(DWC_FLOW)/nylon_dwc/regions.tcl
 export MACRO_PLACE_HALO = 2.16 2.16
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
@@ -56,6 +57,9 @@ export PDN_TCL = $(DWC_FLOW)/nylon_dwc/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(DWC_FLOW)/nylon_dwc/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DWC_FLOW)/common/post_place.tcl
+# improve_placement ignores regions and moved 19 of their registers out (DPL-0008).
+export ENABLE_DPO = 0
 export PLACE_PINS_ARGS = -exclude right:* -exclude top:*
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
