@@ -31,6 +31,9 @@ NYLON_DWC_INPUTS = \
 	2_4_floorplan_pdn.odb:flow/nylon_dwc/pdn.tcl \
 	3_3_place_gp.odb:flow/nylon_dwc/scan_stitch.tcl \
 	3_5_place_dp.odb:flow/common/post_place.tcl \
+	4_1_cts.odb:flow/nylon_dwc/pre_cts.tcl \
+	4_1_cts.odb:flow/nylon_dwc/post_cts.tcl \
+	4_1_cts.odb:flow/common/pre_cts.tcl \
 	4_1_cts.odb:flow/common/post_cts.tcl \
 	6_report.log:flow/nylon_dwc/supply_rc.tcl
 
@@ -41,7 +44,7 @@ define nylon_dwc_restart
 	done
 endef
 
-.PHONY: nylon_dwc-synth nylon_dwc-floorplan nylon_dwc-place nylon_dwc-route nylon_dwc-final nylon_dwc-bumps nylon_dwc-picture
+.PHONY: nylon_dwc-synth nylon_dwc-floorplan nylon_dwc-place nylon_dwc-cts nylon_dwc-route nylon_dwc-final nylon_dwc-bumps nylon_dwc-picture
 
 nylon_dwc-synth:
 	$(nylon_dwc_restart)
@@ -54,6 +57,10 @@ nylon_dwc-floorplan:
 nylon_dwc-place:
 	$(nylon_dwc_restart)
 	$(NYLON_DWC_ORFS) place
+
+nylon_dwc-cts:
+	$(nylon_dwc_restart)
+	$(NYLON_DWC_ORFS) cts
 
 nylon_dwc-route:
 	$(nylon_dwc_restart)

@@ -65,9 +65,13 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Clock tree and timing repair
+# As in the partition: gated and free branches balanced by levels, BUFx12f only, clock wires
+# estimated on M5. The macros' clock pins join the register tree after it is built.
+export PRE_CTS_TCL = $(DWC_FLOW)/nylon_dwc/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(DWC_FLOW)/common/post_cts.tcl
+export POST_CTS_TCL = $(DWC_FLOW)/nylon_dwc/post_cts.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2
