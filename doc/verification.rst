@@ -293,6 +293,20 @@ For the gate-level runs the bench gives every variable an initial value, loads e
 entry that a frame uses, and judges the outputs only after the resets have been asserted for
 three ``clk_ahb`` cycles. We ran the RTL from random starts in the same way (Verilator's
 ``--x-initial unique`` with ``+verilator+rand+reset+2``, three seeds): every run passes with
-assertions off. With them on, the latency assertion in ``dwc_part`` fails at the first
-``clk_core`` edge of two of the seeds, before the reset has acted, because it is not held off
-during reset.
+assertions off. With them on, the latency assertion in ``dwc_part`` failed at the first
+``clk_core`` edge of two of the seeds, before the reset had acted. The check now arms only once
+``rst_core_n`` has been seen low.
+
+Coverage and mutants
+--------------------
+
+``signoff run --only coverage,mutants`` on commit 2ce2c3e covered 90% or more of the RTL's lines
+and branches, and caught enough of the 50 drawn mutants to pass both bars. Two survivors remain,
+and no test at the ports can catch either:
+
+* ``u_store.u_store0.enable`` stuck at 1 only reads the idle coefficient store in cycles whose
+  read data nobody uses. It changes the macro's power, not its outputs.
+* ``u_core_reset.stage2`` without its asynchronous reset takes the synchronized reset low at the
+  first clock edge after ``rst_core_n`` falls instead of at once. Every flop that it resets is
+  synchronous, and the stream ready and valid are gated by the raw reset port, so the ports see
+  the same cycles either way.

@@ -1,0 +1,70 @@
+Integration notes
+=================
+
+``nylon_dwc`` is delivered as a hardened block for the NPU. These notes say what the chip
+integration needs to know beyond the ports and registers of ``interface.rst``.
+
+Views
+-----
+
+``make views`` writes the hand-off views under ``build/views/`` from one layout run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - View
+     - Contents
+   * - ``nylon_dwc.gds``
+     - Top layout, with the partition's layout merged in.
+   * - ``nylon_dwc.lef``, ``dwc_part.lef``
+     - Abstracts of the top and of the partition.
+   * - ``nylon_dwc_slow.lib``, ``nylon_dwc_fast.lib``, ``dwc_part_slow.lib``, ``dwc_part_fast.lib``
+     - Timing models at SS (0.63 V, 100 C) and FF, each written in a session with one corner
+       loaded, from an SDC without ``set_driving_cell``.
+   * - ``nylon_dwc.v``, ``dwc_part.v``
+     - Final netlists.
+   * - ``nylon_dwc_slow.spef``, ``nylon_dwc_fast.spef``, ``dwc_part_*.spef``
+     - Extracted parasitics.
+   * - ``nylon_dwc_func.sdc``, ``nylon_dwc_shift.sdc``
+     - Constraints by mode.
+   * - ``bumps.csv``
+     - The bump map.
+   * - ``ir_workload.rpt``
+     - Static IR of the peak workload.
+
+Figures that rest on the SRAM macros are estimates, because the kit's macros have a typical
+timing view only and their power is the Liberty's flat per-edge energy.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 1.188 GHz and ``clk_ahb`` at 297 MHz, asynchronous to each other. Both must
+run while their reset is asserted. The resets are asynchronous inputs, released through
+synchronizers inside the block, and can be asserted independently (``interface.rst``, "Reset of
+one domain"). The block has no clock output and no generated clock.
+
+Port timing
+-----------
+
+The stream ports are budgeted for an abutting NPU activation fabric: inputs arrive 340 ps after
+the clock and outputs must be valid 380 ps before it, both counted from the mean clock arrival at
+the block's port registers. The AHB ports have 1.6 ns each way, since the bridge sits across the
+NPU. The stream ports are on the west edge and AHB on the south edge.
+
+Scan
+----
+
+Scan is full, with twenty chains (``interface.rst``, "Test ports"). Chains 0 to 15 are the
+partitions', 16 to 18 the top's core domain and 19 its AHB domain. In shift mode both clocks run
+at 100 MHz with ``scan_en`` and ``test_mode`` at 1. ASAP7's scan flops have only an inverting
+output, so a chain may invert; the scan report of each run gives every chain's length and
+inversion.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, fed from a bump array at 50 um pitch over the whole
+outline, with VDD and VSS alternating in a checkerboard. M8 and M9 carry power only. The static
+drop budget is 3% per rail at 1.25 times the peak workload's power, shared equally between the
+top and the partitions.
