@@ -424,3 +424,26 @@ proportional to current, so this is 2.4% at the peak workload's own power. The d
 levels add, so each level gets 1.2%. The macros count at their Liberty power, which is above the
 requirements' figures (3.3 mW per 256x128 bank and 6.5 mW per 128x64 register file at 1.188 GHz),
 so no power is added to them.
+
+Sizes
+-----
+
+``MULTS_PER_LANE`` is 3. Two would break the latency and the throughput (a sparse window behind
+two dense ones would take 6 + 5 + 5 cycles), and four adds a fourth multiplier to each of 16
+lanes with no gain at the stated throughput, so only three and four were candidates, and three
+comes nearer the planned size.
+
+The first synthesis of the partition at full size gave about 39,000 cells (39,022 at commit
+80a7892, with the delay-mapping ABC script), against the 25,000 of the first estimate. Nothing
+is padded: by a generic count the four lanes with their requantizers are about 60% of the
+partition, the gather (cache, 5:3 mux and window selection) 26% and the mask loops 8%. The cells
+are small, so the area is nearer the estimate than the count: 4,655 um2 of standard cells after
+synthesis, against the 3,800 um2 planned. The planned size is corrected to 39,000 cells, which
+the ``cells`` limit of 50,000 still covers (the size check allows 1.5 times the limit).
+
+The partition core follows from the placed cell area. With 5,214 um2 of cells and taps after
+placement and 7,022 um2 of banks, 56% gives (5,214 + 7,022) / 0.56 = 21,850 um2, a square of
+147.69 um (aspect 1:1). The placed utilization is 56.1%.
+
+The top's own logic was planned at 12,000 cells. With four partitions of 39,000, the whole design
+holds about 170,000 cells rather than the 112,000 of the estimate, with 24 macros.
