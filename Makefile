@@ -12,7 +12,7 @@ include tests/checks.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT = build/signoff-ci
 
-.PHONY: help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks views
+.PHONY: dwc_part-views help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks views
 
 help:
 	@echo "make ci          CI: lock, design, bench and mutants; the partition through global placement with its"
@@ -29,9 +29,21 @@ ci-function:
 
 ci-partition: dwc_part-place
 
-ci-early: dwc_part-place nylon_dwc-synth
+# The top reads the partition as a black box with timing views, so CI writes them from the
+# placed partition; sign-off views come from the routed one.
+ci-early: dwc_part-place
+	$(MAKE) dwc_part-views DWC_PART_VIEW_STAGE=3_place
+	$(MAKE) nylon_dwc-synth
 	signoff run signoff/dwc_part.toml --early $(DWC_PART_RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
 	signoff run signoff/nylon_dwc.toml --early $(NYLON_DWC_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
+
+# Partition abstract and timing views, each corner in a session of its own, since with several
+# corners loaded the fast view gets the slow clock-to-output
+DWC_PART_VIEW_STAGE ?= 6_final
+
+dwc_part-views:
+	$(DWC_PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(DWC_PART_VIEW_STAGE) CORNERS=slow
+	$(DWC_PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(DWC_PART_VIEW_STAGE) CORNERS=fast
 
 # Sign-off of both levels, from a clean checkout to GDS
 signoff: signoff-dwc_part signoff-nylon_dwc own-checks
