@@ -29,6 +29,8 @@ NYLON_DWC_INPUTS = \
 	2_2_floorplan_macro.odb:flow/nylon_dwc/macros.tcl \
 	2_2_floorplan_macro.odb:flow/nylon_dwc/regions.tcl \
 	2_4_floorplan_pdn.odb:flow/nylon_dwc/pdn.tcl \
+	3_3_place_gp.odb:flow/nylon_dwc/pre_global_place.tcl \
+	3_3_place_gp.odb:flow/nylon_dwc/post_global_place.tcl \
 	3_3_place_gp.odb:flow/nylon_dwc/scan_stitch.tcl \
 	3_5_place_dp.odb:flow/common/post_place.tcl \
 	4_1_cts.odb:flow/nylon_dwc/pre_cts.tcl \

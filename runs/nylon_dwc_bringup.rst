@@ -88,15 +88,18 @@ It now converts each register with ``sta::sta_to_db_inst``.
    * - Item
      - Before
      - After
-   * - Exceptions in ``2_1_floorplan.sdc``
-     - 2 from a whole clock, 2 empty
-     - 8, by register
-   * - Worst reset bound (slow)
+   * - Crossing bounds in ``2_1_floorplan.sdc``
+     - 2 from a whole clock, 2 with no start
+     - all by register
+   * - Worst reset path (slow, placed)
      - -911 ps
-     - +50 ps
+     - +43 ps
    * - Chains 16, 17, 18, 19
      - 16, 14, 14, 22 flops
      - 982, 981, 981, 297 flops
 
-Not checked here: sign-off's own reading of the SDC (``signoff run --early``), which needs the
-placed top with the partition's real abstract.
+Sign-off's early check (``signoff run --early`` on the synthesized netlist, with the stand-in's
+views named for ``dwc_part``) passed ``constrained`` (19 items) and ``exceptions`` (3). Its ``sdc``
+check failed only on the partitions' derate, since it took the stand-in's Liberty for a
+typical-only view, which the real abstract's slow and fast views may not be. The stand-in views
+are not in the sign-off configuration, and the whole run was not made.

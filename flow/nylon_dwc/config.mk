@@ -56,10 +56,13 @@ export PDN_TCL = $(DWC_FLOW)/nylon_dwc/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = $(DWC_FLOW)/nylon_dwc/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(DWC_FLOW)/nylon_dwc/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(DWC_FLOW)/nylon_dwc/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DWC_FLOW)/common/post_place.tcl
 # improve_placement ignores regions and moved 19 of their registers out (DPL-0008).
 export ENABLE_DPO = 0
+# Long-wire buffers that repair leaves over a partition need up to 75 um to reach a row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {160 160}
 export PLACE_PINS_ARGS = -exclude right:* -exclude top:*
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

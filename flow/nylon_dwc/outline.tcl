@@ -15,8 +15,8 @@ set store_width [expr {double([$store getWidth]) / $dbu}]
 # Regions around the 2x2 array
 # The west column holds a logic band for the stream ports, parser, skew buffer and encoder, and
 # the stores and register files against the array with their halos. The south strip holds the
-# AHB slave and carries the token bus and result links east (about 330 wires against some 1,000
-# horizontal tracks).
+# AHB slave and the token bus stage, and carries the token bus and result links east (about 330
+# wires against some 1,000 horizontal tracks).
 set margin 1.08
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set band 22.68
