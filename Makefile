@@ -44,6 +44,8 @@ DWC_PART_VIEW_STAGE ?= 6_final
 dwc_part-views:
 	$(DWC_PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(DWC_PART_VIEW_STAGE) CORNERS=slow
 	$(DWC_PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(DWC_PART_VIEW_STAGE) CORNERS=fast
+	$(DWC_PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(DWC_PART_VIEW_STAGE) CORNERS=typical \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib'
 
 # Sign-off of both levels, from a clean checkout to GDS
 signoff: signoff-dwc_part signoff-nylon_dwc own-checks

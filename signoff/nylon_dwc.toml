@@ -28,3 +28,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the top's chains are added by the flow on the placed database"
+
+[[macro]]
+name = "dwc_part"
+lef = "build/dwc_part/results/asap7/dwc_part/base/dwc_part.lef"
+gds = "build/dwc_part/results/asap7/dwc_part/base/6_final.gds"
+lib = { slow = "build/dwc_part/results/asap7/dwc_part/base/dwc_part_slow.lib", typical = "build/dwc_part/results/asap7/dwc_part/base/dwc_part_typical.lib", fast = "build/dwc_part/results/asap7/dwc_part/base/dwc_part_fast.lib" }
