@@ -1,0 +1,93 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at the slow corner (SS, 0.63 V,
+100 C) in functional mode, hold at the fast corner, from the flow's own reports unless the row
+says sign-off. Area is standard-cell area without the macros. The records beside this file give
+the tool's lines, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 10 10 9 9 8 10
+
+   * - Run (record)
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - dwc_part, ABC speed script (``dwc_part_abc_script``)
+     - 27547e3
+     - placement
+     - -262.3 ps
+     - -60.31 ns
+     - -0.4 ps
+     - not run
+     - not run
+     - 4,856 um2
+   * - dwc_part, ABC area script (``dwc_part_abc_script``)
+     - 27547e3
+     - placement
+     - -56.8 ps
+     - -3.93 ns
+     - +0.8 ps
+     - not run
+     - not run
+     - 4,948 um2
+   * - dwc_part, 152.01 um core (``dwc_part_place``)
+     - ee19433
+     - placement
+     - -0.5 ps
+     - about 0
+     - not read
+     - not run
+     - not run
+     - 5,206 um2
+   * - dwc_part, 147.69 um core (``dwc_part_place``)
+     - ee19433
+     - global route
+     - +3.1 ps
+     - 0
+     - +2.1 ps
+     - 0
+     - not run
+     - 5,221 um2
+   * - dwc_part, stock tree (``dwc_part_cts``)
+     - ee19433
+     - clock tree
+     - +1.0 ps
+     - 0
+     - -50.0 ps
+     - not run
+     - not run
+     - not read
+   * - dwc_part, balanced tree (``dwc_part_cts``)
+     - ee19433
+     - clock tree
+     - +0.3 ps
+     - 0
+     - +14.9 ps
+     - not run
+     - not run
+     - 5,531 um2
+   * - nylon_dwc, stand-in partition views (``nylon_dwc_place``)
+     - 80a7892
+     - placement
+     - -82.3 ps
+     - -23.2 ns
+     - -5.4 ps (ideal clocks)
+     - not run
+     - not run
+     - see record
+   * - nylon_dwc, macro clock pins on register leaves (``nylon_dwc_cts``)
+     - 80a7892
+     - clock tree
+     - -163 ps
+     - not read
+     - +13.5 ps
+     - 85,575 (global route stopped)
+     - not run
+     - see record
