@@ -75,6 +75,7 @@ DWC_PART_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
 	asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
 
 dwc_part-picture:
+	rm -f $(DWC_PART_RESULTS)/3_place.odb.def
 	$(DWC_PART_ORFS) 3_place.odb.def
 	klayout -zz -r $(DWC_PART_ROOT)/scripts/place_picture.py -rd design=$(DWC_PART_RESULTS)/3_place.odb.def \
 	  -rd lefs="$(DWC_PART_LEFS)" -rd png=$(DWC_PART_WORK)/dwc_part_place.png

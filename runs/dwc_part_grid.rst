@@ -67,20 +67,30 @@ Most of the drop is in the via stacks from the M2 rails up to M5 and in the shor
 between them: doubling the M5 straps halves the drop, while doubling the M6 straps alone takes
 off a fifth. A wider M5 strap also lowers it, since each stack then gets more cuts along the rail.
 
-The grid is now the last row. Its M5 straps take about a third of the M5 tracks and its M6
-straps a quarter of the M6 tracks, where the platform's grid took 8% and 14%. Global routing
-(RTL 80a7892) still found no overflow:
+We first took the last row. Global routing (RTL 80a7892) still found no overflow, at 23.3% usage
+against 19.2% with the platform's grid, with M3 the fullest layer at 34.7%. Detailed routing then
+came down from 18,901 violations to 33 in eight iterations, all on M3 and all against the supply:
 
 .. code-block:: text
 
-   M2              400678        126334           31.53%             0 /  0 /  0
-   M3              389374        135124           34.70%             0 /  0 /  0
-   M4              396210         64996           16.40%             0 /  0 /  0
-   M5              323078         50075           15.50%             0 /  0 /  0
-   M6              313838         48568           15.48%             0 /  0 /  0
-   Total          1823178        425097           23.32%             0 /  0 /  0
+   [INFO DRT-0199]   Number of violations = 33.
+   Viol/Layer          M3
+   Metal Spacing       21
+   Short               12
 
-With the platform's grid the same step had 2,163,245 resources at 19.2% usage.
+   violation type: Metal Spacing
+   	srcs: net:net4584 net:VSS
+   	bbox = (120.2040, 4.3370) - (120.2220, 4.3510) on Layer M3
+
+The stubborn-tile iterations made no progress, and the router grew to 43 GB and ended on a
+termination signal in the ninth, after 58 minutes. Each stack from M2 to M5 lands a bar on M3 as
+long as the strap is wide (0.39 um for the 0.408 um strap, 11 cuts), across the vertical M3
+tracks, at every rail. With those straps at 2.7 um, a third of all M3 tracks ran under a strap
+and were cut every 0.54 um.
+
+The grid is now 0.12 um M5 straps at 1.35 um and 0.288 um M6 straps at 2.7 um (1.03% in the
+estimate). It has about half the cuts per micron of the 0.408 um grid, in bars of 0.11 um, so it
+cuts half as many M3 tracks, while the M5 straps take about a quarter of the M5 tracks.
 
 These figures are estimates. The activity is not the workload's, the corner is the slow one
 where sign-off takes the typical one, and the banks count with their typical-only Liberty power.

@@ -130,13 +130,13 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } else {
+  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 item [expr {abs($utilization - 56.0) <= 3.0}] utilization \
-  [format "%.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2; target 56 +- 3)" \
+  [format "%.1f%% (cells and taps %.0f um2 without fill, macros %.0f um2, core %.0f um2; target 56 +- 3)" \
     $utilization $cell_area $macro_area $core_area]
 
 # Bank row
