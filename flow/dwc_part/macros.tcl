@@ -26,7 +26,7 @@ set bank_height [expr {double([$master getHeight]) / $dbu}]
 
 # Channel widths
 # Channels 1 and 2 take the pins of two banks each and channel 3 those of B4 alone, so the
-# width left over is shared 2:2:1.
+# width left over is split 2:2:1.
 set spare [expr {$core_ux - $core_lx - 5 * $bank_width}]
 set pair_channel [expr {0.4 * $spare}]
 
