@@ -12,7 +12,7 @@ include tests/checks.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT = build/signoff-ci
 
-.PHONY: dwc_part-views help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks views
+.PHONY: dwc_part-views dwc_part-eco dwc_part-eco-stages help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks views
 
 help:
 	@echo "make ci          CI: lock, design, bench and mutants; the partition through global placement with its"
@@ -35,7 +35,8 @@ ci-early: dwc_part-place
 	$(MAKE) dwc_part-views DWC_PART_VIEW_STAGE=3_place
 	$(MAKE) nylon_dwc-synth
 	signoff run signoff/dwc_part.toml --early $(DWC_PART_RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
-	signoff run signoff/nylon_dwc.toml --early $(NYLON_DWC_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
+	signoff run signoff/nylon_dwc.toml --early $(NYLON_DWC_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) \
+	  -D part=build/dwc_part/results/asap7/dwc_part/base
 
 # Partition abstract and timing views, each corner in a session of its own, since with several
 # corners loaded the fast view gets the slow clock-to-output
@@ -51,9 +52,27 @@ dwc_part-views:
 signoff: signoff-dwc_part signoff-nylon_dwc own-checks
 
 signoff-dwc_part: dwc_part-final
+	$(MAKE) dwc_part-eco
+	$(MAKE) DWC_PART_VARIANT=eco dwc_part-views
 	signoff run signoff/dwc_part.toml -j $(SIGNOFF_CORES)
 
-signoff-nylon_dwc: nylon_dwc-final
+signoff-nylon_dwc: signoff-dwc_part
+	$(MAKE) nylon_dwc-final DWC_PART_VIEWS=$(DWC_PART_WORK)/results/asap7/dwc_part/eco
 	signoff run signoff/nylon_dwc.toml -j $(SIGNOFF_CORES)
 
 own-checks: check-scan check-xprop check-flat check-slvt check-ir check-latency check-power
+
+# ECO on the routed partition, from the sign-off parasitics of the routed run, into variant eco
+DWC_PART_ECO_SPEF ?= $(abspath build/dwc_part/eco_signoff/parasitics)
+DWC_PART_BASE = $(DWC_PART_WORK)/results/asap7/dwc_part/base
+
+dwc_part-eco:
+	signoff run signoff/dwc_part.toml --only parasitics -D variant=base -j $(SIGNOFF_CORES) --out build/dwc_part/eco_signoff
+	mkdir -p $(DWC_PART_WORK)/results/asap7/dwc_part/eco
+	cp $(DWC_PART_BASE)/1_2_yosys.v $(DWC_PART_BASE)/1_synth.sdc $(DWC_PART_WORK)/results/asap7/dwc_part/eco/
+	$(MAKE) DWC_PART_VARIANT=eco dwc_part-eco-stages
+
+dwc_part-eco-stages:
+	$(DWC_PART_ORFS) run RUN_SCRIPT=$(abspath flow/dwc_part/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$(DWC_PART_BASE) ECO_SPEF=$(DWC_PART_ECO_SPEF)
+	$(DWC_PART_ORFS) do-6_report do-gds

@@ -2,6 +2,10 @@ include = "signoff/nylon_dwc.limits.toml"
 design = "design.json"
 patience = 6
 
+[vars]
+# the partition's views: the routed partition after its ECO; CI points this at the placed one
+part = "build/dwc_part/results/asap7/dwc_part/eco"
+
 [files]
 synth = "build/nylon_dwc/results/asap7/nylon_dwc/base/1_2_yosys.v"
 odb = "build/nylon_dwc/results/asap7/nylon_dwc/base/6_final.odb"
@@ -31,6 +35,6 @@ reason = "scan flops and the top's chains are added by the flow on the placed da
 
 [[macro]]
 name = "dwc_part"
-lef = "build/dwc_part/results/asap7/dwc_part/base/dwc_part.lef"
-gds = "build/dwc_part/results/asap7/dwc_part/base/6_final.gds"
-lib = { slow = "build/dwc_part/results/asap7/dwc_part/base/dwc_part_slow.lib", typical = "build/dwc_part/results/asap7/dwc_part/base/dwc_part_typical.lib", fast = "build/dwc_part/results/asap7/dwc_part/base/dwc_part_fast.lib" }
+lef = "$part/dwc_part.lef"
+gds = "$part/6_final.gds"
+lib = { slow = "$part/dwc_part_slow.lib", typical = "$part/dwc_part_typical.lib", fast = "$part/dwc_part_fast.lib" }
