@@ -25,6 +25,7 @@ NYLON_DWC_INPUTS = \
 	2_1_floorplan.odb:flow/nylon_dwc/outline.tcl \
 	2_1_floorplan.odb:flow/nylon_dwc/scan_swap.tcl \
 	2_1_floorplan.odb:flow/nylon_dwc/pins.tcl \
+	2_1_floorplan.odb:flow/nylon_dwc/fastroute.tcl \
 	2_2_floorplan_macro.odb:flow/nylon_dwc/array.tcl \
 	2_2_floorplan_macro.odb:flow/nylon_dwc/macros.tcl \
 	2_2_floorplan_macro.odb:flow/nylon_dwc/regions.tcl \
@@ -37,6 +38,7 @@ NYLON_DWC_INPUTS = \
 	4_1_cts.odb:flow/nylon_dwc/post_cts.tcl \
 	4_1_cts.odb:flow/common/pre_cts.tcl \
 	4_1_cts.odb:flow/common/post_cts.tcl \
+	5_2_route.odb:flow/nylon_dwc/pre_detail_route.tcl \
 	6_report.log:flow/nylon_dwc/supply_rc.tcl
 
 define nylon_dwc_restart

@@ -77,8 +77,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DWC_FLOW)/nylon_dwc/post_cts.tcl
 
 # Routing
+# Signals stop at M7. The global router's range reaches M8 with no capacity there, and detailed
+# routing is held to M7 again.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(DWC_FLOW)/nylon_dwc/fastroute.tcl
+export PRE_DETAIL_ROUTE_TCL = $(DWC_FLOW)/nylon_dwc/pre_detail_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(DWC_FLOW)/nylon_dwc/supply_rc.tcl
