@@ -4,7 +4,7 @@ nylon_dwc on the partition's own views
 The top was built again from synthesis on the views that the partition's flow writes, in place
 of the budget stand-in of ``nylon_dwc_place.rst``. The first run used the views of the placed
 partition (``3_place``). The views of the routed partition (``6_final``) appeared while that run
-was at the clock tree, and the second run was built on them. Every figure here is an estimate,
+was being placed, and the second run was built on them from synthesis. Every figure here is an estimate,
 since the stores and the register files have typical-only models, and the placed partition of
 the first run has no clock tree of its own.
 
