@@ -91,3 +91,39 @@ the tool's lines, the diagnosis and the fix.
      - 85,575 (global route stopped)
      - not run
      - see record
+   * - dwc_part, routed, whole sign-off run (``dwc_part_route``)
+     - 80a7892
+     - GDS, sign-off
+     - -8.6 ps (sign-off)
+     - -13.8 ps
+     - +6.9 ps
+     - 0
+     - 0
+     - 5,508 um2
+   * - nylon_dwc, partition's 3_place views (``nylon_dwc_real_views``)
+     - 80a7892
+     - placement
+     - -179.7 ps
+     - -1.84 ns
+     - -404.5 ps (ideal clocks)
+     - 618 (outside the flow)
+     - not run
+     - see record
+   * - nylon_dwc, partition's routed views (``nylon_dwc_real_views``)
+     - 80a7892
+     - placement
+     - +0.7 ps
+     - 0
+     - -7.5 ps (ideal clocks)
+     - 1,364 (outside the flow)
+     - not run
+     - see record
+   * - nylon_dwc, clock tree on the routed views (``nylon_dwc_real_views``)
+     - 80a7892
+     - clock tree, failed
+     - -174 ps
+     - not read
+     - -199.8 ps (RSZ-0060)
+     - not run
+     - not run
+     - see record
