@@ -310,3 +310,12 @@ and no test at the ports can catch either:
   first clock edge after ``rst_core_n`` falls instead of at once. Every flop that it resets is
   synchronous, and the stream ready and valid are gated by the raw reset port, so the ports see
   the same cycles either way.
+
+The partition's own draw (``signoff run signoff/dwc_part.toml --only mutants``) passed as well,
+with one survivor that still needs a better test:
+
+* ``u_gather.lane_more_than_two[3]`` inverted, in the remaining-cycles term of the gather's read
+  target. It moves the read target by one window while lane 3 holds a dense window, and the
+  two-word cache and the re-read of every block hide it at the ports. A test would have to
+  measure the latency of a sparse window right behind such a pixel, which the RTL assertion
+  bounds only by the limit of 12, not by the expected 10 or 11.

@@ -11,16 +11,17 @@ one hardened partition, `dwc_part`, with 24 SRAM macros in all.
 
 ## Targets and results
 
-Figures come from commit COMMIT_ID and the runs named in each row. `signoff` is the project's
+Figures come from the RTL at commit 80a7892, with the partition flow at f65cc8f and the top flow at
+6ebec8f, and from the runs named in each row. `signoff` is the project's
 sign-off command; the partition's figures come from its whole run on the routed layout, the top's
 from its placement with the partition's views.
 
 | Target (SS 0.63 V 100 C, hold also at FF) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition setup | 841.75 ps, 25 ps uncertainty, 5% OCV | PART_SETUP | PART_RUN |
-| Partition hold | 8 ps uncertainty | PART_HOLD | PART_RUN |
+| Core clock, partition setup | 841.75 ps, 25 ps uncertainty, 5% OCV | -8.6 ps on 2 endpoints before the closing ECO (TT +123 ps, FF +177 ps) | `signoff run signoff/dwc_part.toml`, routed |
+| Partition hold | 8 ps uncertainty | +6.9 ps (FF) | `signoff run signoff/dwc_part.toml`, routed |
 | Partition shift mode (100 MHz) | met | setup +7.58 ns, hold +6.9 ps | `signoff run signoff/dwc_part.toml`, routed |
-| Top setup | 841.75 ps | -82.3 ps placed, with a stand-in partition view; not routed | `runs/nylon_dwc_place.rst` |
+| Top setup | 841.75 ps | +0.7 ps placed on the routed partition's views; -174 ps after the clock tree; not routed | `runs/nylon_dwc_real_views.rst` |
 | Sparse throughput | at least 0.98 pixel per cycle | 0.9965 | bench `+test=sparse` |
 | Dense throughput (peak workload) | at most 3.06 cycles per pixel | 2.6685 | bench `+test=workload` |
 | Peak workload length | under 50,000 cycles | 37,426 | bench `+test=workload` |
@@ -31,9 +32,9 @@ from its placement with the partition's views.
 | Channels between partitions | at most 8 um | 7.99 and 7.83 um | `runs/nylon_dwc_place.rst` |
 | Partition cells | planned 25,000, limit 50,000 | 39,017 after synthesis, 42,596 placed | sign-off size, placement |
 | Top's own cells | planned 12,000, limit 24,000 | 16,776 after synthesis | `runs/nylon_dwc_place.rst` |
-| Partition DRC, LVS, routing | clean | 0 violations, LVS pass, no opens or shorts | PART_RUN |
+| Partition DRC, LVS, routing | clean | 0 violations, LVS pass, no opens or shorts | `signoff run signoff/dwc_part.toml`, routed |
 | Full scan | every flop | partition 4,264 flops in 4 chains of 1,066; top 3,241 in 4 chains | floorplan check, `runs/nylon_dwc_place.rst` |
-| Coverage, mutants | 90%; 85% and 70% caught | pass; 2 survivors explained in `doc/verification.rst` | `signoff --only coverage,mutants` |
+| Coverage, mutants | 90%; 85% and 70% caught | pass; 3 survivors listed in `doc/verification.rst`, one still without a test | `signoff --only coverage,mutants` |
 
 
 ## Status
