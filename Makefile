@@ -12,7 +12,7 @@ include tests/checks.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT = build/signoff-ci
 
-.PHONY: dwc_part-views dwc_part-eco dwc_part-eco-stages help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks views
+.PHONY: views dwc_part-views dwc_part-eco dwc_part-eco-stages help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks views
 
 help:
 	@echo "make ci          CI: lock, design, bench and mutants; the partition through global placement with its"
@@ -76,3 +76,20 @@ dwc_part-eco-stages:
 	$(DWC_PART_ORFS) run RUN_SCRIPT=$(abspath flow/dwc_part/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(DWC_PART_BASE) ECO_SPEF=$(DWC_PART_ECO_SPEF)
 	$(DWC_PART_ORFS) do-6_report do-gds
+
+# Hand-off views of both levels, from the final layouts; a view that is not built stops it
+VIEWS = build/views
+DWC_PART_FINAL = $(DWC_PART_WORK)/results/asap7/dwc_part/eco
+
+views: signoff-nylon_dwc
+	mkdir -p $(VIEWS)
+	cp $(DWC_PART_FINAL)/6_final.gds $(VIEWS)/dwc_part.gds
+	cp $(DWC_PART_FINAL)/dwc_part.lef $(VIEWS)/dwc_part.lef
+	for corner in slow typical fast; do cp $(DWC_PART_FINAL)/dwc_part_$$corner.lib $(VIEWS)/; done
+	cp $(DWC_PART_FINAL)/6_final.v $(VIEWS)/dwc_part.v
+	cp $(DWC_PART_FINAL)/6_final.spef $(VIEWS)/dwc_part.spef
+	cp $(NYLON_DWC_RESULTS)/6_final.gds $(VIEWS)/nylon_dwc.gds
+	cp $(NYLON_DWC_RESULTS)/6_final.v $(VIEWS)/nylon_dwc.v
+	cp $(NYLON_DWC_RESULTS)/6_final.spef $(VIEWS)/nylon_dwc.spef
+	cp constraints/nylon_dwc.sdc constraints/dwc_part.sdc $(VIEWS)/
+	cp $(NYLON_DWC_WORK)/bumps.csv $(VIEWS)/bumps.csv

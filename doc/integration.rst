@@ -7,7 +7,8 @@ integration needs to know beyond the ports and registers of ``interface.rst``.
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views/`` from one layout run:
+``make views`` writes the hand-off views under ``build/views/`` from one layout run, after the
+sign-off runs of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -15,23 +16,24 @@ Views
 
    * - View
      - Contents
-   * - ``nylon_dwc.gds``
-     - Top layout, with the partition's layout merged in.
-   * - ``nylon_dwc.lef``, ``dwc_part.lef``
-     - Abstracts of the top and of the partition.
-   * - ``nylon_dwc_slow.lib``, ``nylon_dwc_fast.lib``, ``dwc_part_slow.lib``, ``dwc_part_fast.lib``
-     - Timing models at SS (0.63 V, 100 C) and FF, each written in a session with one corner
-       loaded, from an SDC without ``set_driving_cell``.
+   * - ``nylon_dwc.gds``, ``dwc_part.gds``
+     - Layouts of the top and of the partition.
+   * - ``dwc_part.lef``
+     - Abstract of the partition.
+   * - ``dwc_part_slow.lib``, ``dwc_part_typical.lib``, ``dwc_part_fast.lib``
+     - Timing models of the partition at SS (0.63 V, 100 C), TT and FF, each written in a session
+       with one corner loaded.
    * - ``nylon_dwc.v``, ``dwc_part.v``
      - Final netlists.
-   * - ``nylon_dwc_slow.spef``, ``nylon_dwc_fast.spef``, ``dwc_part_*.spef``
-     - Extracted parasitics.
-   * - ``nylon_dwc_func.sdc``, ``nylon_dwc_shift.sdc``
-     - Constraints by mode.
+   * - ``nylon_dwc.spef``, ``dwc_part.spef``
+     - Extracted parasitics of the flow.
+   * - ``nylon_dwc.sdc``, ``dwc_part.sdc``
+     - Constraints of both modes, selected by ``SIGNOFF_MODE`` (``func`` or ``shift``).
    * - ``bumps.csv``
      - The bump map.
-   * - ``ir_workload.rpt``
-     - Static IR of the peak workload.
+
+The top's own abstract and timing models, and the peak workload's IR report, are not written yet
+(see the README's open items).
 
 Figures that rest on the SRAM macros are estimates, because the kit's macros have a typical
 timing view only and their power is the Liberty's flat per-edge energy.
