@@ -59,7 +59,12 @@ Causes and fixes:
      [ERROR DRT-1231] Pin u_gather.cache\[413\]$_DFFE_PP_/SE does not have access point
 
   Locking the unchanged cells through legalization did not help, so the stage now removes the
-  wires of every net within 4 um of a changed cell (3,990 nets) and routes them again. A copy of
+  wires of every net within 4 um of a changed cell (3,990 nets) and routes them again. That
+  route went from 12,859 violations after its first pass to 2,362 and 1,873 after the next two,
+  at about eight minutes a pass, and had not finished when this record was written, so the ECO's
+  result is not judged. Removing so many wires costs most of a detailed route; leaving out the
+  two hold buffers, which the flow's 10 ps margin asked for but sign-off's +6.9 ps of hold did
+  not need, is the next thing to try, since they sit beside the two pins that lost access. A copy of
   sign-off's SS and FF parasitics taken by hand from this run fed the repair; ``make
   dwc_part-eco`` extracts them itself with ``signoff run --only parasitics``.
 

@@ -127,3 +127,12 @@ the tool's lines, the diagnosis and the fix.
      - not run
      - not run
      - see record
+   * - dwc_part, closing ECO (``dwc_part_signoff``)
+     - 80a7892
+     - detailed route, not finished
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 1,873 after 3 passes
+     - 5,508 um2 and 4 buffers
