@@ -45,7 +45,21 @@ global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin 10
+
+# Only new and resized cells may move in legalization, so the routed neighbours keep their pin
+# access.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of every net whose pins changed or whose cells moved or changed size are routed again
@@ -74,7 +88,42 @@ foreach net [$block getNets] {
 puts "ECO: wires of $changed nets removed for rerouting"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# A pin beside a new cell can lose its access point (DRT-1231) on a net that was not touched.
+# The router then stops, and we route again with the wires of every net near a changed cell
+# removed as well.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+  puts "ECO: detailed route stopped ($message), rerouting the neighbourhood of the changed cells"
+  set near {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name] || [lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
+      lappend near [$inst getBBox]
+    }
+  }
+  set margin 4000
+  set cleared 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach changed $near {
+      if {[$box xMax] + $margin >= [$changed xMin] && [$box xMin] - $margin <= [$changed xMax] &&
+          [$box yMax] + $margin >= [$changed yMin] && [$box yMin] - $margin <= [$changed yMax]} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+          }
+        }
+        break
+      }
+    }
+  }
+  puts "ECO: wires of $cleared more nets removed"
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
