@@ -232,15 +232,20 @@ class Design:
                     raise NetlistError(f"module {name} is defined twice")
                 self.modules[name] = module
         self.loads = {}
+        self.drivers = {}
         self.pin_bits = {}
         for module in self.modules.values():
             loads = defaultdict(list)
+            drivers = {}
             for cell, name, pins in module.instances:
                 for pin, bits in pins.items():
                     for index, bit in enumerate(bits):
                         if self.is_input(cell, pin):
                             loads[module.root(bit)].append((cell, name, pin, index))
+                        else:
+                            drivers[module.root(bit)] = (cell, name, pin)
             self.loads[module.name] = loads
+            self.drivers[module.name] = drivers
             self.pin_bits[module.name] = {name: {pin: [module.root(bit) for bit in bits] for pin, bits in pins.items()}
                                           for _, name, pins in module.instances}
 
@@ -266,6 +271,7 @@ class Tracer:
     def __init__(self, design):
         self.design = design
         self.inside = {}
+        self.clocks = {}
 
     def step(self, module, bit):
         """Follows a net through buffers and inverters to every scan input or port that it reaches."""
@@ -290,9 +296,37 @@ class Tracer:
                     ends.append(("child", name, parity, cell, pin, index))
         return ends
 
+    def clock_root(self, module, net):
+        """The input port bit that clocks a net through buffers, inverters and clock gates, or the cell
+        where the clock path stops."""
+        key = (module.name, net)
+        if key not in self.clocks:
+            inputs = {module.root(port_bit): port_bit for port in module.ports
+                      if module.direction.get(port) == "input" for port_bit in module.bits(port)}
+            source, seen = None, set()
+            while source is None:
+                if net in inputs:
+                    source = ("port", inputs[net])
+                elif net in seen or net not in self.design.drivers[module.name]:
+                    source = ("net", net)
+                else:
+                    seen.add(net)
+                    cell, name, _ = self.design.drivers[module.name][net]
+                    base = kind(cell) or ""
+                    pins = self.design.pin_bits[module.name][name]
+                    if re.match(r"(BUF|HB|INV|CKINV)", base) and pins.get("A"):
+                        net = pins["A"][0]
+                    elif base.startswith("ICG") and pins.get("CLK"):
+                        net = pins["CLK"][0]
+                    else:
+                        source = ("cell", f"{name} ({cell})")
+            self.clocks[key] = source
+        return self.clocks[key]
+
     def chain(self, module, bit, label):
-        """Flops (path names), inversions and the output port bit of the chain that starts at bit."""
-        flops, parity, visited, net = [], 0, set(), module.root(bit)
+        """Flops (path names), inversions, the output port bit of the chain that starts at bit, and
+        the clock source of each flop."""
+        flops, clocks, parity, visited, net = [], [], 0, set(), module.root(bit)
         while True:
             ends = self.step(module, net)
             if not ends:
@@ -304,12 +338,14 @@ class Tracer:
             end = ends[0]
             parity ^= end[2]
             if end[0] == "port":
-                return flops, parity, end[1]
+                return flops, parity, end[1], clocks
             if end[0] == "flop":
                 if end[1] in visited:
                     raise NetlistError(f"{label} loops back to {end[1]}")
                 visited.add(end[1])
                 flops.append(end[1])
+                clock_pin = self.design.pin_bits[module.name][end[1]].get("CLK", [])
+                clocks.append(self.clock_root(module, clock_pin[0]) if clock_pin else ("cell", f"{end[1]} (no clock)"))
                 parity ^= 1
                 outputs = self.design.pin_bits[module.name][end[1]].get("QN", [])
                 if not outputs:
@@ -322,8 +358,9 @@ class Tracer:
             key = (cell, port_bit)
             if key not in self.inside:
                 self.inside[key] = self.chain(child, port_bit, f"{label} in {cell}")
-            inner, inner_parity, out_bit = self.inside[key]
+            inner, inner_parity, out_bit, inner_clocks = self.inside[key]
             flops += [f"{name}/{flop}" for flop in inner]
+            clocks += [self.outer_clock(module, name, child, clock) for clock in inner_clocks]
             parity ^= inner_parity
             out_port, _, out_index = out_bit.partition("[")
             out_bits = child.bits(out_port)
@@ -331,6 +368,16 @@ class Tracer:
             if not connected:
                 raise NetlistError(f"{label} leaves {name} at {out_bit}, which is not connected")
             net = connected[out_bits.index(out_bit)]
+
+    def outer_clock(self, module, name, child, clock):
+        """A child's clock source as seen from the module that holds the child instance."""
+        if clock[0] != "port":
+            return (clock[0], f"{name}/{clock[1]}")
+        port = clock[1].partition("[")[0]
+        connected = self.design.pin_bits[module.name][name].get(port)
+        if not connected:
+            return ("cell", f"{name}/{clock[1]} (not connected)")
+        return self.clock_root(module, connected[child.bits(port).index(clock[1])])
 
     def sequential(self, module_name, prefix=""):
         """Every sequential kit cell below the module, by path name, with its cell kind."""
@@ -422,12 +469,17 @@ def main():
         if len(module.bits("scan_in")) != len(module.bits("scan_out")):
             raise NetlistError(f"{top} has {len(module.bits('scan_in'))} scan inputs and {len(module.bits('scan_out'))} outputs")
 
+        clocks = arguments.clock or [port for port in module.ports
+                                     if module.direction.get(port) == "input" and port.startswith("clk")]
+        if not clocks:
+            raise NetlistError(f"{top} has no clock port")
+
         tracer = Tracer(design)
         chains, failures, on_chain = [], [], set()
         for index, bit in enumerate(reversed(module.bits("scan_in"))):
             label = f"chain {index}"
             try:
-                flops, parity, end = tracer.chain(module, bit, label)
+                flops, parity, end, flop_clocks = tracer.chain(module, bit, label)
             except NetlistError as error:
                 failures.append(str(error))
                 chains.append((label, 0, 0))
@@ -442,7 +494,22 @@ def main():
                 failures.append(f"{label} shares {len(twice)} flops with another chain, such as {sorted(twice)[0]}")
             on_chain.update(flops)
             chains.append((label, len(flops), parity))
-            print(f"{label}: {len(flops)} flops, {'inverting' if parity else 'not inverting'}, "
+
+            # A chain must stay within one clock domain. The shift bench drives every clock from
+            # one source, so only this check can see a chain that mixes them.
+            sources = defaultdict(list)
+            for flop, source in zip(flops, flop_clocks):
+                sources[source[1]].append(flop)
+            domain = ", ".join(f"{name} ({len(members)} flops)" for name, members in sorted(sources.items()))
+            if len(sources) > 1:
+                failures.append(f"{label} mixes clocks: {domain}")
+            for name, members in sorted(sources.items()):
+                if name not in clocks:
+                    failures.append(f"{label} has {len(members)} flops clocked from {name}, not from a clock "
+                                    f"port, such as {members[0]}")
+            if len(sources) == 1:
+                domain = next(iter(sources))
+            print(f"{label}: {len(flops)} flops, {'inverting' if parity else 'not inverting'}, clock {domain or '-'}, "
                   f"{flops[0] if flops else '-'} to {flops[-1] if flops else '-'}")
 
         sequential = tracer.sequential(top)
@@ -467,10 +534,6 @@ def main():
         if any(length for _, length, _ in chains):
             folder = Path(arguments.out)
             folder.mkdir(parents=True, exist_ok=True)
-            clocks = arguments.clock or [port for port in module.ports
-                                         if module.direction.get(port) == "input" and port.startswith("clk")]
-            if not clocks:
-                raise NetlistError(f"{top} has no clock port")
             held = {"scan_en": 1}
             if "test_mode" in module.direction:
                 held["test_mode"] = 1
