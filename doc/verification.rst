@@ -300,22 +300,138 @@ assertions off. With them on, the latency assertion in ``dwc_part`` failed at th
 Coverage and mutants
 --------------------
 
-``signoff run --only coverage,mutants`` on commit 2ce2c3e covered 90% or more of the RTL's lines
-and branches, and caught enough of the 50 drawn mutants to pass both bars. Two survivors remain,
-and no test at the ports can catch either:
+At RTL freeze we ran ``signoff run signoff/nylon_dwc.toml --only coverage,mutants`` and
+``signoff run signoff/dwc_part.toml --only bench,mutants`` on commit ba4891a. Both passed with the
+twelve runs above and no exclusion.
 
-* ``u_store.u_store0.enable`` stuck at 1 only reads the idle coefficient store in cycles whose
-  read data nobody uses. It changes the macro's power, not its outputs.
-* ``u_core_reset.stage2`` without its asynchronous reset takes the synchronized reset low at the
-  first clock edge after ``rst_core_n`` falls instead of at once. Every flop that it resets is
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 30 20
+
+   * - Figure
+     - Level
+     - Result
+     - Bar
+   * - Lines
+     - ``nylon_dwc``
+     - 99.42% (862 of 867)
+     - at least 90%
+   * - Branches
+     - ``nylon_dwc``
+     - 99.02% (404 of 408)
+     - at least 90%
+   * - Mutants, all modules
+     - ``nylon_dwc``
+     - 93.3% (28 of 30)
+     - at least 85%
+   * - Mutants, control logic
+     - ``nylon_dwc``
+     - 100% (20 of 20)
+     - at least 70%
+   * - Mutants, all modules
+     - ``dwc_part``
+     - 96.7% (29 of 30)
+     - at least 85%
+   * - Mutants, control logic
+     - ``dwc_part``
+     - 100% (20 of 20)
+     - at least 70%
+
+The points not reached are the ``default`` arms of the AHB slave's and the gather's state
+machines, which no reachable state takes, the bypass of ``dwc_reset_sync`` (``test_mode`` is 0 in
+functional mode), and the ERROR that the AHB slave gives when the core refuses a request. The
+core refuses only a request left raised across its own reset, or a START that meets a frame still
+running in the core, and no run lands a request in the few cycles in which either can happen.
+
+Three survivors remain, and no test at the ports can catch any of them:
+
+* ``u_store.u_store0.enable`` stuck at 1 (top) only reads the idle coefficient store in cycles
+  whose read data nobody uses. It changes the macro's power, not its outputs.
+* ``u_core_reset.stage2`` without its asynchronous reset (top) takes the synchronized reset low at
+  the first clock edge after ``rst_core_n`` falls instead of at once. Every flop that it resets is
   synchronous, and the stream ready and valid are gated by the raw reset port, so the ports see
   the same cycles either way.
+* ``u_gather.lane_more_than_two[3]`` inverted (partition, in ``lanes_two_more``). This bit only
+  chooses which block the gather reads in a loop cycle that does not advance, ``target_one`` or
+  ``target_two``. Both blocks have been read before in the row, and a bank in the window is never
+  written, so the read only writes a word into the cache slot that already holds it, or is about
+  to. When a pixel is issued and when it advances do not depend on the read address, so the data
+  and the timing at every port stay the same.
 
-The partition's own draw (``signoff run signoff/dwc_part.toml --only mutants``) passed as well,
-with one survivor that still needs a better test:
+We checked the last one directly. The bench was built with the partition as the mutants check
+writes it, plus a monitor that records every output of ``nylon_dwc`` and of each ``dwc_part``
+copy whenever it changes at a ``clk_core`` edge. Every one of the twelve runs was run with and
+without the mutant, and again with the dense lane of every partition moved to lane 3, so that
+``u_part0`` sees sparse windows right behind dense pixels in lane 3. The port records were
+identical in all 24 pairs of runs, while over the twelve runs the mutant changed the address of
+22,019 of the 293,399 bank reads in ``u_part0``. A caught mutant (``u_result.credit[1]``
+inverted) changed the records of ``+test=random +seed=1``, so the comparison does see a
+difference when there is one.
 
-* ``u_gather.lane_more_than_two[3]`` inverted, in the remaining-cycles term of the gather's read
-  target. It moves the read target by one window while lane 3 holds a dense window, and the
-  two-word cache and the re-read of every block hide it at the ports. A test would have to
-  measure the latency of a sparse window right behind such a pixel, which the RTL assertion
-  bounds only by the limit of 12, not by the expected 10 or 11.
+What the mutant does change is the latency as the specification counts it, from the last read of
+a window's newest block, because some reads move by one cycle. That read is inside the
+partition. The latency assertion in ``dwc_part`` measures it, but mutants are simulated without
+assertions, so neither the bench nor a test at the ports can catch this mutant.
+
+Scan shift
+----------
+
+``make -f tests/checks.mk check-scan`` checks the scan chains of the final netlists, first the
+partition's and then the top's with the partition netlist beside it. ``tests/scan/scan_chains.py``
+traces each chain from ``scan_in`` through buffers, inverters and partition copies to
+``scan_out``. It fails when a chain breaks, forks, ends on the wrong output or shares a flop with
+another, when a scan flop is on no chain or a flop has no scan input, when a scan or clock gate
+enable is not driven by ``scan_en``, and when a chain holds flops of more than one clock or a flop
+whose clock comes from no clock port. ``tests/scan/scan_tb.v`` then shifts a pseudo-random pattern
+through all chains at once in Icarus with the kit's cell models, at 100 MHz on both clocks, with
+``scan_en`` and ``test_mode`` at 1, and fails unless the 64 bits that follow the chain's length
+come out in order. A database (``.odb``) is written out as Verilog in the work folder first.
+
+The top had no final netlist yet, so we gave it its placed database, which already holds the
+chains (``TOP_FINAL=build/nylon_dwc/results/asap7/nylon_dwc/base/3_place.odb``). Both levels
+passed at commit af606be:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 14 16
+
+   * - Netlist
+     - Chains
+     - Scan flops
+     - Result
+   * - ``dwc_part``, routed (``6_final.v``)
+     - four of 1,066 flops
+     - 4,264
+     - SCAN PASS
+   * - ``nylon_dwc``, placed, with the routed ``dwc_part``
+     - sixteen of 1,066 flops (four per copy), core chains of 980, 983 and 981 flops, AHB chain of
+       297 flops
+     - 20,297
+     - SCAN PASS
+
+The partition takes about a minute and the top about eight. Every chain of the top has flops of
+one clock only (``clk_ahb`` on chain 19, ``clk_core`` on the others), and the four reset
+synchronizer flops are the only ones off the chains. For the top's final run, ``TOP_FINAL`` is
+left at its ``6_final.v`` and ``PART_FINAL`` names the partition netlist of the layout whose
+views the top was built on.
+
+Each kind of fault was put into a copy of a netlist once, and each copy failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - What the check printed
+   * - ``dwc_part``, one flop's ``SI`` moved to a new net
+     - ``chain 0 ends after 437 flops in dwc_part at net _03775_, which reaches no scan input or
+       output port``, and SCAN FAIL
+   * - ``dwc_part``, one flop's ``CLK`` tied to 0
+     - The shift alone: ``chain 0: 1066 flops, 0 of 64 bits arrived``. With the clock trace also
+       ``chain 0 has 1 flops clocked from #0, not from a clock port``.
+   * - ``nylon_dwc``, ``scan_out[3]`` of ``u_part1`` left open
+     - ``chain 7 ends after 1066 flops in nylon_dwc at net verif_open``
+   * - ``nylon_dwc``, one core chain flop clocked by ``clk_ahb``
+     - ``chain 16 mixes clocks: clk_ahb (1 flops), clk_core (979 flops)``
+
+The check shifts only. Capture, and the timing of shift mode, are left to sign-off.
