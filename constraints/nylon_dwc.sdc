@@ -107,6 +107,11 @@ if {$mode eq "flow"} {
   # times them. The flow keeps their hold checks only, so that repair does not size their trees
   # for the core clock.
   set_false_path -setup -from $test_controls
+  # Each control's delay on one clock describes its timing to that clock's registers only, so the
+  # flow leaves out the checks from one clock's delay to the other clock's registers.
+  set_false_path -from [get_clocks clk_ahb] -through $test_controls -to [get_clocks clk_core]
+  # Same reason as above, in the other direction.
+  set_false_path -from [get_clocks clk_core] -through $test_controls -to [get_clocks clk_ahb]
   # The chain ends are timed at 100 MHz in shift as well, so the flow checks them for hold only.
   set_false_path -setup -from [get_ports {scan_in[*]}]
   # Same reason as above, for the chain outputs.

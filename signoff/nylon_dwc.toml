@@ -1,4 +1,4 @@
-include = "signoff/nylon_dwc.limits.toml"
+include = ["signoff/nylon_dwc.limits.toml", "signoff/nylon_dwc_bumps.toml"]
 design = "design.json"
 patience = 6
 
@@ -19,6 +19,15 @@ sdc = ["constraints/nylon_dwc.sdc"]
 name = "shift"
 sdc = ["constraints/nylon_dwc.sdc"]
 
+# the bump map and its IR sources, written by scripts/bump_map.tcl (make nylon_dwc-bumps)
+[[rebuilt]]
+committed = "signoff/nylon_dwc_bumps.toml"
+built = "build/nylon_dwc/power_sources.toml"
+
+[[rebuilt]]
+committed = "signoff/nylon_dwc_bumps.csv"
+built = "build/nylon_dwc/bumps.csv"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
@@ -38,3 +47,58 @@ name = "dwc_part"
 lef = "$part/dwc_part.lef"
 gds = "$part/6_final.gds"
 lib = { slow = "$part/dwc_part_slow.lib", typical = "$part/dwc_part_typical.lib", fast = "$part/dwc_part_fast.lib" }
+
+# crossings between clk_ahb and clk_core, as the plan lists them under clocks, resets and crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.cmd_req", "u_ahb.done_ack", "u_ctrl.busy", "u_ctrl.cmd_ack", "u_ctrl.done_req", "u_ctrl.format_err", "u_store.active"]
+reason = "the four-phase requests and acknowledges and the core's status levels, each through a two-flop dwc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.cmd_start", "u_ahb.cmd_channel", "u_ahb.cmd_data"]
+reason = "the request's payload, held from before the request rises until its acknowledge is seen, so the core reads it after the request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.cmd_refused"]
+reason = "the refused flag, held while the acknowledge is high, so the AHB side reads it after the acknowledge's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ahb_n"]
+to = ["u_ahb_reset.stage1", "u_ahb_reset.stage2"]
+modes = ["func"]
+reason = "the AHB reset asserts asynchronously and is released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset also reaches the AHB side's core-reset status synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_ahb_n"]
+to = ["u_ahb.early_q"]
+modes = ["func"]
+reason = "the flop that records an address phase taken while the AHB domain is in reset; its input is 0 while rst_ahb_n is low, and an address phase can only come from a bus master that left the same reset, so the input does not change at the release edge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_part*.res_data[7]", "u_part*.res_data[15]", "u_part*.res_data[23]", "u_part*.res_data[31]"]
+reason = "bit 7 of every lane's result is always 0, since a requantized result lies in 0 to 127, so the partition's view has no timing arc for it"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in func, so the partitions' chains do not sample their scan inputs"

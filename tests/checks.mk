@@ -54,8 +54,8 @@ FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 FLAT_PART_NETLIST ?= $(PART_SIGNOFF)/layout/final.v
 FLAT_TOP_SPEF ?= $(TOP_SIGNOFF)/parasitics
 FLAT_PART_SPEF ?= $(PART_SIGNOFF)/parasitics
-FLAT_SDC_func ?= $(CHECKS_ROOT)/constraints/nylon_dwc_func.sdc
-FLAT_SDC_shift ?= $(CHECKS_ROOT)/constraints/nylon_dwc_shift.sdc
+FLAT_SDC_func ?= $(CHECKS_ROOT)/constraints/nylon_dwc.sdc
+FLAT_SDC_shift ?= $(CHECKS_ROOT)/constraints/nylon_dwc.sdc
 FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode):$(corner):$(FLAT_SDC_$(mode))))
 
 check-flat:
