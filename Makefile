@@ -72,9 +72,14 @@ dwc_part-eco:
 	cp $(DWC_PART_BASE)/1_2_yosys.v $(DWC_PART_BASE)/1_synth.sdc $(DWC_PART_WORK)/results/asap7/dwc_part/eco/
 	$(MAKE) DWC_PART_VARIANT=eco dwc_part-eco-stages
 
+DWC_PART_ECO_RUN = $(DWC_PART_ORFS) run RUN_SCRIPT=$(abspath flow/dwc_part/eco.tcl) \
+	ECO_SOURCE=$(DWC_PART_BASE) ECO_SPEF=$(DWC_PART_ECO_SPEF)
+
+# The stage runs a second time when the first lists nets whose pins lost their access points.
 dwc_part-eco-stages:
-	$(DWC_PART_ORFS) run RUN_SCRIPT=$(abspath flow/dwc_part/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE=$(DWC_PART_BASE) ECO_SPEF=$(DWC_PART_ECO_SPEF)
+	rm -f $(DWC_PART_RESULTS)/eco_access_nets.txt
+	$(DWC_PART_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco || \
+	  { test -s $(DWC_PART_RESULTS)/eco_access_nets.txt && $(DWC_PART_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_access; }
 	$(DWC_PART_ORFS) do-6_report do-gds
 
 # Hand-off views of both levels, from the final layouts; a view that is not built stops it

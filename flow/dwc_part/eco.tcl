@@ -39,37 +39,67 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
-# Repair
+# Slew and setup repair
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer"
-repair_timing -hold -hold_margin 10
 
-# Only new and resized cells may move in legalization, so the routed neighbours keep their pin
-# access.
-set locked {}
+# Hold is repaired only if the fast corner falls under 5 ps. Sign-off read +6.9 ps, and a 10 ps
+# margin here would add buffers that fix nothing sign-off sees.
+report_worst_slack -min -digits 2
+if {[worst_slack -min] < 5} {
+  repair_timing -hold -hold_margin 5
+}
+
+# New and resized cells
+set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $before_insts $name] || [lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed_insts $inst
+    puts "ECO: [expr {[dict exists $before_insts $name] ? "resized" : "added"}] $name ([[$inst getMaster] getName])"
+  }
+}
+
+# Only new and resized cells may move in legalization, so the routed neighbours keep their pin
+# access. Two sites of padding keep the changed cells off the neighbours' pins.
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst ni $changed_insts && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+foreach inst $changed_insts {
+  dpl::set_padding_inst $inst 2 2
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+foreach inst $changed_insts {
+  dpl::set_padding_inst $inst 0 0
+}
 check_placement -verbose
 
-# Wires of every net whose pins changed or whose cells moved or changed size are routed again
+# Wires of every net whose pins changed or whose cells moved or changed size are routed again,
+# and those of the nets that a first session of this stage listed in eco_access_nets.txt
+set access_file $::env(RESULTS_DIR)/eco_access_nets.txt
+set access_nets {}
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  set access_nets [split [string trim [read $channel]] \n]
+  close $channel
+}
+
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  set redo [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+  set redo [expr {$name in $access_nets || ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
   if {!$redo} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -89,40 +119,28 @@ puts "ECO: wires of $changed nets removed for rerouting"
 
 global_route -end_incremental
 
-# A pin beside a new cell can lose its access point (DRT-1231) on a net that was not touched.
-# The router then stops, and we route again with the wires of every net near a changed cell
-# removed as well.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
-  puts "ECO: detailed route stopped ($message), rerouting the neighbourhood of the changed cells"
-  set near {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_insts $name] || [lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
-      lappend near [$inst getBBox]
-    }
+# A pin of an untouched net can lose its access point (DRT-1231), and the router stops. A second
+# detailed_route in the same session keeps the stopped route's markers and never clears them, so
+# we list the nets named in the errors and stop. make then runs the stage once more, with the
+# wires of those nets removed as well.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {![llength $pins] || [llength $access_nets]} {
+    error $message
   }
-  set margin 4000
-  set cleared 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach changed $near {
-      if {[$box xMax] + $margin >= [$changed xMin] && [$box xMin] - $margin <= [$changed xMax] &&
-          [$box yMax] + $margin >= [$changed yMin] && [$box yMin] - $margin <= [$changed yMax]} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-          }
-        }
-        break
-      }
-    }
+  set channel [open $access_file w]
+  foreach {line pin} $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    puts "ECO: $pin has no access point, net [$net getName] is listed"
+    puts $channel [$net getName]
   }
-  puts "ECO: wires of $cleared more nets removed"
-  global_route -start_incremental
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  close $channel
+  error "ECO: pins without access point, their nets are listed in $access_file"
+}
+if {[drt::detailed_route_num_drvs] > 0} {
+  error "ECO: [drt::detailed_route_num_drvs] routing violations left"
 }
 
 # Fill and supplies
