@@ -33,6 +33,7 @@ NYLON_DWC_INPUTS = \
 	3_3_place_gp.odb:flow/nylon_dwc/pre_global_place.tcl \
 	3_3_place_gp.odb:flow/nylon_dwc/post_global_place.tcl \
 	3_3_place_gp.odb:flow/nylon_dwc/scan_stitch.tcl \
+	3_5_place_dp.odb:flow/nylon_dwc/pre_detail_place.tcl \
 	3_5_place_dp.odb:flow/common/post_place.tcl \
 	4_1_cts.odb:flow/nylon_dwc/pre_cts.tcl \
 	4_1_cts.odb:flow/nylon_dwc/post_cts.tcl \
@@ -48,7 +49,7 @@ define nylon_dwc_restart
 	done
 endef
 
-.PHONY: nylon_dwc-synth nylon_dwc-floorplan nylon_dwc-place nylon_dwc-cts nylon_dwc-route nylon_dwc-final nylon_dwc-bumps nylon_dwc-picture
+.PHONY: nylon_dwc-synth nylon_dwc-floorplan nylon_dwc-place nylon_dwc-cts nylon_dwc-route nylon_dwc-final nylon_dwc-bumps nylon_dwc-picture nylon_dwc-route-picture
 
 nylon_dwc-synth:
 	$(nylon_dwc_restart)
@@ -79,7 +80,11 @@ nylon_dwc-bumps: nylon_dwc-floorplan
 	DWC_BUMP_ODB=$(NYLON_DWC_RESULTS)/2_floorplan.odb DWC_BUMP_DIR=$(NYLON_DWC_WORK) \
 	  taskset -c $(NYLON_DWC_CPUS) openroad -no_init -threads 1 -exit $(NYLON_DWC_ROOT)/scripts/bump_map.tcl
 
-# Placement picture
+# Layout pictures, placed and routed
+nylon_dwc-route-picture:
+	klayout -zz -r $(NYLON_DWC_ROOT)/scripts/layout_picture.py -rd gds=$(NYLON_DWC_RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd layers=40,50,60,70 -rd png=$(NYLON_DWC_WORK)/nylon_dwc_route.png
+
 nylon_dwc-picture:
 	DWC_PICTURE_ODB=$(NYLON_DWC_RESULTS)/3_place.odb DWC_PICTURE_PNG=$(NYLON_DWC_WORK)/nylon_dwc_place.png \
 	  QT_QPA_PLATFORM=offscreen taskset -c $(NYLON_DWC_CPUS) openroad -no_init -threads 1 -exit \

@@ -50,14 +50,19 @@ export IO_CONSTRAINTS = $(DWC_FLOW)/nylon_dwc/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DWC_FLOW)/nylon_dwc/macros.tcl
 export POST_MACRO_PLACE_TCL = $(DWC_FLOW)/nylon_dwc/regions.tcl
 export MACRO_PLACE_HALO = 2.16 2.16
-export MACRO_ROWS_HALO_X = 2.16
-export MACRO_ROWS_HALO_Y = 2.16
+# Rows stop 4 um from every macro, so the 7.8 um channels between the partitions have none and
+# stay plain. A cell there could only be left vertically through the channel's mouth, and the
+# resizer's buffers that the legalizer pushed in overflowed the mouths on M6. Blockages over
+# the channels instead made the global placer diverge (GPL-0307).
+export MACRO_ROWS_HALO_X = 4.0
+export MACRO_ROWS_HALO_Y = 4.0
 export PDN_TCL = $(DWC_FLOW)/nylon_dwc/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.45
 export PRE_GLOBAL_PLACE_TCL = $(DWC_FLOW)/nylon_dwc/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(DWC_FLOW)/nylon_dwc/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(DWC_FLOW)/nylon_dwc/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DWC_FLOW)/common/post_place.tcl
 # improve_placement ignores regions and moved 19 of their registers out (DPL-0008).
 export ENABLE_DPO = 0
@@ -68,10 +73,12 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Clock tree and timing repair
-# As in the partition: gated and free branches balanced by levels, BUFx12f only, clock wires
-# estimated on M5. The macros' clock pins join the register tree after it is built.
+# The register tree is built as two arms, one for each leg of the L (pre_cts.tcl), with BUFx12f
+# only and clock wires estimated on M5 as in the partition. The macros' clock pins join it after
+# it is built (post_cts.tcl).
 export PRE_CTS_TCL = $(DWC_FLOW)/nylon_dwc/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
+  -clk_nets {clkbuf_column_clk_core clkbuf_strip_clk_core clk_ahb}
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DWC_FLOW)/nylon_dwc/post_cts.tcl
@@ -82,6 +89,8 @@ export POST_CTS_TCL = $(DWC_FLOW)/nylon_dwc/post_cts.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(DWC_FLOW)/nylon_dwc/fastroute.tcl
+# The global route step starts from the platform's layer range, so it reads them again.
+export PRE_GLOBAL_ROUTE_TCL = $(DWC_FLOW)/nylon_dwc/fastroute.tcl
 export PRE_DETAIL_ROUTE_TCL = $(DWC_FLOW)/nylon_dwc/pre_detail_route.tcl
 
 # Final report

@@ -52,3 +52,4 @@ foreach name [concat [lsort -dictionary $stores] [lsort -dictionary $skew_buffer
   place_macro -macro_name $name -location [list $x $y] -orientation R0
   set y [expr {$y + $height + $halo}]
 }
+

@@ -1,7 +1,8 @@
-# Macro clock pins onto the register tree
+# SRAM clock pins onto the register tree
 # Each goes to the nearest clock buffer that drives register clock pins of its own clock, so that
 # it is clocked with the registers around it.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set clock_of [dict create]
 foreach clock {clk_core clk_ahb} {
   foreach cell [all_registers -clock $clock -cells] {
@@ -22,9 +23,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+set partition_pins {}
 foreach entry $::macro_clock_pins {
   lassign $entry name pin port
   set term [[$block findInst $name] findITerm $pin]
+  if {[[[$term getInst] getMaster] getName] eq "dwc_part"} {
+    lappend partition_pins $term
+    continue
+  }
   set box [$term getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -42,7 +48,150 @@ foreach entry $::macro_clock_pins {
     utl::error FLW 991 "No leaf of $port for $name/$pin."
   }
   $term connect [lindex $best 1]
-  puts [format "%s/%s on %s, %.1f um away" $name $pin [lindex $best 2] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+  puts [format "%s/%s on %s, %.1f um away" $name $pin [lindex $best 2] [expr {[lindex $best 0] / double($dbu)}]]
 }
+
+# Clock arrivals
+# Latest rising arrival in ps, which is the slow corner's, with the late derate.
+proc ::rise_arrival {pin} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    sta::find_timing_cmd 0
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  }
+  if {$path eq "NULL"} {
+    utl::error FLW 992 "No clock arrival at $pin."
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+proc ::mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [::rise_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set buffer_cell BUFx12f_ASAP7_75t_L
+set buffer_master [[ord::get_db] findMaster $buffer_cell]
+source $::env(DWC_FLOW)/nylon_dwc/array.tcl
+set column_edge $array_x
+set register_pins {}
+set leg_pins [dict create column {} strip {}]
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  set name [get_full_name $pin]
+  lappend register_pins $name
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  dict lappend leg_pins [expr {$x < $column_edge * $dbu ? "column" : "strip"}] $name
+}
+estimate_parasitics -placement
+
+# Arms balanced
+# The later leg sets the latency. The earlier one gets buffers ahead of its arm buffer, each
+# placed beside it.
+for {set round 0} {$round < 6} {incr round} {
+  set column [::mean_arrival [dict get $leg_pins column]]
+  set strip [::mean_arrival [dict get $leg_pins strip]]
+  puts [format "Clock arms: column %.1f ps, strip %.1f ps" $column $strip]
+  if {abs($column - $strip) < 10.0} break
+  set early [expr {$column < $strip ? "column" : "strip"}]
+  set arm [$block findInst clkbuf_${early}_clk_core]
+  lassign [$arm getLocation] x y
+  set input [get_pins clkbuf_${early}_clk_core/A]
+  insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $input] -load_pins $input \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
+    -buffer_name clkbuf_delay_${early}_$round
+  estimate_parasitics -placement
+}
+
+# Partition clock drivers
+# A partition's own tree delays its registers by the mean of the clock tree paths in its
+# Liberty. Each partition gets a buffer beside its clock pin, fed from the root. The register
+# arms are then delayed until they are no earlier than the latest partition's registers, and
+# each earlier partition gets buffers ahead of its own until it matches them.
+proc ::internal_latency {lib} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $type;\[^\}\]*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+      utl::error FLW 993 "No $type in $lib."
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+set internal [::internal_latency $::env(DWC_PART_VIEWS)/dwc_part_slow.lib]
+
+set root_net [$block findNet clkbuf_root_clk_core]
+set band_x [expr {$column_edge - 20.0}]
+set partition_buffers {}
+foreach term $partition_pins {
+  set part [[$term getInst] getName]
+  set box [$term getBBox]
+  set pin_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set pin_y [expr {double([$box yMin]) / $dbu}]
+  # South row: in the strip under the pin. North row: in the strip under the south partition's
+  # pin or at the band's end of the row channel, whichever is nearer.
+  set x $pin_x
+  set y [expr {$array_y - 6.0}]
+  if {$pin_y > $array_y + 1.0 && abs($pin_x - $band_x) < $pin_y - $array_y} {
+    set x $band_x
+    set y [expr {$pin_y - 4.0}]
+  }
+  set output [::clock_buffer $block $buffer_master clkbuf_$part [expr {$x * $dbu}] [expr {$y * $dbu}] $root_net]
+  $term connect $output
+  lappend partition_buffers [list $part $x $y]
+}
+
+# The links from the root run 160 to 200 um, which on ASAP7's wires is over 100 ps unbuffered,
+# so they get repeaters where rows allow.
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+proc ::partition_latencies {partition_buffers internal} {
+  set latencies {}
+  foreach entry $partition_buffers {
+    lappend latencies [expr {[::rise_arrival [lindex $entry 0]/clk_core] + $internal}]
+  }
+  return $latencies
+}
+
+for {set round 0} {$round < 16} {incr round} {
+  set registers [::mean_arrival $register_pins]
+  set latencies [::partition_latencies $partition_buffers $internal]
+  set latest [tcl::mathfunc::max {*}$latencies]
+  puts [format "Registers %.1f ps, partitions %s ps" $registers [lmap value $latencies {format %.1f $value}]]
+  if {$registers >= $latest - 5.0} break
+  foreach leg {column strip} {
+    set arm [$block findInst clkbuf_${leg}_clk_core]
+    lassign [$arm getLocation] x y
+    set input [get_pins clkbuf_${leg}_clk_core/A]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $input] -load_pins $input \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
+      -buffer_name clkbuf_delay_${leg}_registers_$round
+  }
+  estimate_parasitics -placement
+}
+
+set registers [::mean_arrival $register_pins]
+foreach entry $partition_buffers {
+  lassign $entry part x y
+  for {set round 0} {$round < 12} {incr round} {
+    set latency [expr {[::rise_arrival $part/clk_core] + $internal}]
+    if {$latency >= $registers - 10.0} break
+    set input [get_pins clkbuf_$part/A]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $input] -load_pins $input \
+      -location [list $x [expr {$y - 1.0}]] -buffer_name clkbuf_delay_${part}_$round
+    estimate_parasitics -placement
+  }
+  puts [format "%s/clk_core: buffer at (%.1f, %.1f), %d delay buffers, registers at %.1f ps" \
+    $part $x $y $round [expr {[::rise_arrival $part/clk_core] + $internal}]]
+}
+puts [format "Clock latency: top registers %.1f ps mean" [::mean_arrival $register_pins]]
 
 source $::env(DWC_FLOW)/common/post_cts.tcl

@@ -3,11 +3,9 @@
 # and each partition's results go to its own packing registers in the skew buffer. Left to
 # wirelength, the placer puts both in the west column, 250 to 350 um from the east partitions'
 # pins, which is most of the 400 ps that the port budgets leave the top. So the bus stage is kept
-# in the strip midway between the partition columns, and the south partitions' packing registers
-# in the strip right under their result pins. The north row gets none. The channel between the
-# rows has 13 rows, and a region there for all of a partition's packing registers left other
-# cells nowhere to go (the legalizer keeps a region's rows for its members, DPL-0036). One for only
-# the four control registers stopped the placer's buffering of scan_en (RSZ-2008).
+# in the strip midway between the partition columns, and every partition's packing registers in
+# the strip under its column. The channels hold no cells (macros.tcl), so the north partitions'
+# links cross the south ones on M7.
 source $::env(DWC_FLOW)/nylon_dwc/array.tcl
 
 # Registers whose names, without escapes, start with one of the prefixes
@@ -48,14 +46,19 @@ set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set strip [list $core_ly [expr {$array_y - $halo}]]
 
 # Bus stage
+# Regions are kept small: the legalizer keeps a region's rows for its members, and the clock
+# tree's and the resizer's buffers need the rest of the strip (DPL-0036).
+set band [list [expr {[lindex $strip 1] - 12.0}] [lindex $strip 1]]
 set bus_x [expr {$array_x + ($part_width + $pitch_x) / 2}]
-::make_region $block token_bus [list [expr {$bus_x - 20}] [lindex $strip 0] [expr {$bus_x + 20}] [lindex $strip 1]] \
+::make_region $block token_bus [list [expr {$bus_x - 20}] [lindex $band 0] [expr {$bus_x + 20}] [lindex $band 1]] \
   [::registers_named $block {u_parser.tok_ u_parser.bus_ u_parser.spare_bus_dest u_parser.spare_tok_data
     u_parser.spare_kind u_parser.spare_count u_parser.spare_lane u_parser.spare_row_last u_parser.spare_plane_last}]
 
-# Packing registers of the south row, centred on each partition's result pins
-foreach index {0 1} {
-  set inst [$block findInst u_part$index]
+# Packing registers, in the strip under each column's result pins
+# The south partition's are centred on its pins, and the north one's lie beside them, away from
+# the token bus stage, since the north partition's results come down over the south one on M7.
+foreach index {0 1 2 3} {
+  set inst [$block findInst u_part[expr {$index % 2}]]
   set xs {}
   foreach term [$inst getITerms] {
     if {[string match res_* [[$term getMTerm] getName]]} {
@@ -63,11 +66,11 @@ foreach index {0 1} {
       lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     }
   }
-  set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 + ($index / 2) * ($index % 2 ? 35 : -35)}]
   set prefixes {}
   foreach array {even_pixel pair pair_index pairs_written pixels pair_valid res_ready} {
     lappend prefixes "u_skew.$array\[$index\]"
   }
-  ::make_region $block result_$index [list [expr {$centre - 25}] [lindex $strip 0] [expr {$centre + 25}] [lindex $strip 1]] \
+  ::make_region $block result_$index [list [expr {$centre - 15}] [lindex $band 0] [expr {$centre + 15}] [lindex $band 1]] \
     [::registers_named $block $prefixes]
 }
