@@ -409,6 +409,19 @@ channel between the rows.
 
 Both streams enter on the west edge and AHB on the south edge.
 
+The channels hold no cells: rows stop 4 um from every macro, which leaves none in a 7.83 um
+channel. The token bus stage and every partition's packing registers stand in small regions at
+the top of the strip, under the partition column that they serve, and the north partitions'
+links cross the south partitions on M7.
+
+The core clock enters at the corner of the column and the strip. A root buffer there drives one
+arm for each leg of the L, each with an H-tree of its own, and one driver beside each
+partition's clock pin. A partition's own tree delays its registers by the mean of the clock tree
+paths in its Liberty (256 ps at SS in the final views). So the arms get delay buffers until the
+top's registers are no earlier than the latest partition's registers, and every earlier
+partition gets buffers ahead of its driver until it matches them. ``u_part3``'s pin lies 160 um
+from the nearest row, so the last link to it crosses ``u_part1`` unbuffered.
+
 Power grid and bumps
 --------------------
 
@@ -447,3 +460,35 @@ placement and 7,022 um2 of banks, 56% gives (5,214 + 7,022) / 0.56 = 21,850 um2,
 
 The top's own logic was planned at 12,000 cells. With four partitions of 39,000, the whole design
 holds about 170,000 cells rather than the 112,000 of the estimate, with 24 macros.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 80a7892. From there on CI runs coverage with the bench, and an RTL
+change needs a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - After synthesis
+     - In the layout
+     - Outline
+   * - ``dwc_part``
+     - 39,017 cells, 4,655 um2
+     - 42,596 cells, 5,508 um2 (routed), and five banks of 7,022 um2
+     - core 147.69 um square, die 149.85 um square
+   * - ``nylon_dwc``, own logic
+     - 16,776 cells
+     - 3,021 um2 after global routing, with the clock tree and hold buffers, and two stores and two
+       register files of 3,371 um2
+     - die 353.54 by 333.72 um
+
+The partition's outline follows from its placed area. With 5,214 um2 of cells and taps and
+7,022 um2 of banks, 56% gives (5,214 + 7,022) / 0.56 = 21,850 um2, a square of 147.69 um (aspect
+1:1), and 1.08 um of margin on each side gives the 149.85 um of its abstract. The top's outline
+follows from the partition's: two partitions and one channel of 7.83 um in each direction, a
+west column of 43.85 um (the 22.68 um logic band, the stores with their halos) and a south strip
+of 24.03 um, inside a margin of 1.08 um. The partitions stand at (44.928, 25.110),
+(202.608, 25.110), (44.928, 182.790) and (202.608, 182.790).
