@@ -42,10 +42,20 @@ ci-early: dwc_part-place
 # corners loaded the fast view gets the slow clock-to-output
 DWC_PART_VIEW_STAGE ?= 6_final
 
+# The views read the committed SDC again with DWC_PART_TIMING_MODEL set, which drops the port
+# drivers. generate_abstract takes the SDC named after its stage, so the views get a stage of
+# their own (6_views for 6_final) that links to the layout and its parasitics.
+DWC_PART_VIEW_STEM = $(firstword $(subst _, ,$(DWC_PART_VIEW_STAGE)))_views
+DWC_PART_VIEW_ORFS = DWC_PART_TIMING_MODEL=1 $(DWC_PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(DWC_PART_VIEW_STEM)
+
 dwc_part-views:
-	$(DWC_PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(DWC_PART_VIEW_STAGE) CORNERS=slow
-	$(DWC_PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(DWC_PART_VIEW_STAGE) CORNERS=fast
-	$(DWC_PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(DWC_PART_VIEW_STAGE) CORNERS=typical \
+	ln -sf $(DWC_PART_VIEW_STAGE).odb $(DWC_PART_RESULTS)/$(DWC_PART_VIEW_STEM).odb
+	if [ -f $(DWC_PART_RESULTS)/$(DWC_PART_VIEW_STAGE).spef ]; then \
+	  ln -sf $(DWC_PART_VIEW_STAGE).spef $(DWC_PART_RESULTS)/$(DWC_PART_VIEW_STEM).spef; fi
+	echo 'source $(DWC_PART_ROOT)/constraints/dwc_part.sdc' > $(DWC_PART_RESULTS)/$(DWC_PART_VIEW_STEM).sdc
+	$(DWC_PART_VIEW_ORFS) CORNERS=slow
+	$(DWC_PART_VIEW_ORFS) CORNERS=fast
+	$(DWC_PART_VIEW_ORFS) CORNERS=typical \
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib'
 
 # Sign-off of both levels, from a clean checkout to GDS
