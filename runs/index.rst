@@ -136,3 +136,21 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - 1,873 after 3 passes
      - 5,508 um2 and 4 buffers
+   * - dwc_part, closing ECO, reroute in the stopped session (``dwc_part_eco``)
+     - 80a7892
+     - detailed route, stuck
+     - +7.4 ps (ECO session)
+     - 0
+     - +6.9 ps
+     - not read
+     - 88 after 64 passes
+     - 5,508 um2 and 2 buffers
+   * - dwc_part, closing ECO, whole sign-off run (``dwc_part_eco``)
+     - 80a7892
+     - GDS, sign-off
+     - +9.0 ps (sign-off)
+     - 0
+     - +6.9 ps
+     - not read
+     - 0
+     - 5,508 um2
