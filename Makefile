@@ -15,7 +15,7 @@ SIGNOFF_OUT = build/signoff-ci
 .PHONY: views dwc_part-views dwc_part-eco dwc_part-eco-stages help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks views
 
 help:
-	@echo "make ci          CI: lock, design, bench and mutants; the partition through global placement with its"
+	@echo "make ci          CI: lock, design, bench, mutants and coverage; the partition through global placement with its"
 	@echo "                 floorplan and constraint checks; signoff --early on both levels"
 	@echo "make signoff     both levels to GDS, signoff run at each level, and the project's own checks"
 	@echo "make views       hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) under build/views"
@@ -24,7 +24,7 @@ help:
 ci: ci-function ci-partition ci-early
 
 ci-function:
-	signoff run signoff/nylon_dwc.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/nylon_dwc
+	signoff run signoff/nylon_dwc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/nylon_dwc
 	signoff run signoff/dwc_part.toml --only lock,design -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dwc_part
 
 ci-partition: dwc_part-place
@@ -68,6 +68,7 @@ signoff-dwc_part: dwc_part-final
 
 signoff-nylon_dwc: signoff-dwc_part
 	$(MAKE) nylon_dwc-final DWC_PART_VIEWS=$(DWC_PART_WORK)/results/asap7/dwc_part/eco
+	$(MAKE) nylon_dwc-bumps DWC_PART_VIEWS=$(DWC_PART_WORK)/results/asap7/dwc_part/eco
 	signoff run signoff/nylon_dwc.toml -j $(SIGNOFF_CORES)
 
 own-checks: check-scan check-xprop check-flat check-slvt check-ir check-latency check-power
