@@ -12,7 +12,7 @@ include tests/checks.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT = build/signoff-ci
 
-.PHONY: views dwc_part-views dwc_part-eco dwc_part-eco-stages help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks views
+.PHONY: views dwc_part-views dwc_part-eco dwc_part-eco-stages nylon_dwc-eco nylon_dwc-eco-stages help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks views
 
 help:
 	@echo "make ci          CI: lock, design, bench, mutants and coverage; the partition through global placement with its"
@@ -67,13 +67,15 @@ signoff-dwc_part: dwc_part-final
 	signoff run signoff/dwc_part.toml -j $(SIGNOFF_CORES)
 
 signoff-nylon_dwc: signoff-dwc_part
-	$(MAKE) nylon_dwc-final DWC_PART_VIEWS=$(DWC_PART_WORK)/results/asap7/dwc_part/eco
-	$(MAKE) nylon_dwc-bumps DWC_PART_VIEWS=$(DWC_PART_WORK)/results/asap7/dwc_part/eco
+	$(MAKE) nylon_dwc-final DWC_PART_VIEWS=$(DWC_PART_FINAL)
+	$(MAKE) nylon_dwc-eco DWC_PART_VIEWS=$(DWC_PART_FINAL)
+	$(MAKE) nylon_dwc-bumps DWC_PART_VIEWS=$(DWC_PART_FINAL)
 	signoff run signoff/nylon_dwc.toml -j $(SIGNOFF_CORES)
 
 own-checks: check-scan check-xprop check-flat check-slvt check-ir check-latency check-power
 
 # ECO on the routed partition, from the sign-off parasitics of the routed run, into variant eco
+DWC_PART_FINAL = $(DWC_PART_WORK)/results/asap7/dwc_part/eco
 DWC_PART_ECO_SPEF ?= $(abspath build/dwc_part/eco_signoff/parasitics)
 DWC_PART_BASE = $(DWC_PART_WORK)/results/asap7/dwc_part/base
 
@@ -83,7 +85,7 @@ dwc_part-eco:
 	cp $(DWC_PART_BASE)/1_2_yosys.v $(DWC_PART_BASE)/1_synth.sdc $(DWC_PART_WORK)/results/asap7/dwc_part/eco/
 	$(MAKE) DWC_PART_VARIANT=eco dwc_part-eco-stages
 
-DWC_PART_ECO_RUN = $(DWC_PART_ORFS) run RUN_SCRIPT=$(abspath flow/dwc_part/eco.tcl) \
+DWC_PART_ECO_RUN = $(DWC_PART_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
 	ECO_SOURCE=$(DWC_PART_BASE) ECO_SPEF=$(DWC_PART_ECO_SPEF)
 
 # The stage runs a second time when the first lists nets whose pins lost their access points.
@@ -93,9 +95,30 @@ dwc_part-eco-stages:
 	  { test -s $(DWC_PART_RESULTS)/eco_access_nets.txt && $(DWC_PART_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_access; }
 	$(DWC_PART_ORFS) do-6_report do-gds
 
+# ECO on the routed top, in the same way, into variant eco
+NYLON_DWC_ECO_SPEF ?= $(abspath build/nylon_dwc/eco_signoff/parasitics)
+NYLON_DWC_BASE = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/base
+
+nylon_dwc-eco:
+	signoff run signoff/nylon_dwc.toml --only parasitics -D variant=base -j $(SIGNOFF_CORES) --out build/nylon_dwc/eco_signoff
+	mkdir -p $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco
+	cp $(NYLON_DWC_BASE)/1_2_yosys.v $(NYLON_DWC_BASE)/1_synth.sdc $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco/
+	$(MAKE) NYLON_DWC_VARIANT=eco nylon_dwc-eco-stages
+
+NYLON_DWC_ECO_RUN = $(NYLON_DWC_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
+	ECO_SOURCE=$(NYLON_DWC_BASE) ECO_SPEF=$(NYLON_DWC_ECO_SPEF) \
+	ECO_PRE_REPAIR_TCL=$(abspath flow/nylon_dwc/eco_pre_repair.tcl) \
+	ECO_PRE_PLACE_TCL=$(abspath flow/nylon_dwc/pre_detail_place.tcl) ECO_PADDING_SITES=0 \
+	ECO_PRE_DETAIL_ROUTE_TCL=$(abspath flow/nylon_dwc/pre_detail_route.tcl)
+
+nylon_dwc-eco-stages:
+	rm -f $(NYLON_DWC_RESULTS)/eco_access_nets.txt
+	$(NYLON_DWC_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco || \
+	  { test -s $(NYLON_DWC_RESULTS)/eco_access_nets.txt && $(NYLON_DWC_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_access; }
+	$(NYLON_DWC_ORFS) do-6_report do-gds
+
 # Hand-off views of both levels, from the final layouts; a view that is not built stops it
 VIEWS = build/views
-DWC_PART_FINAL = $(DWC_PART_WORK)/results/asap7/dwc_part/eco
 
 views: signoff-nylon_dwc
 	mkdir -p $(VIEWS)
@@ -104,8 +127,8 @@ views: signoff-nylon_dwc
 	for corner in slow typical fast; do cp $(DWC_PART_FINAL)/dwc_part_$$corner.lib $(VIEWS)/; done
 	cp $(DWC_PART_FINAL)/6_final.v $(VIEWS)/dwc_part.v
 	cp $(DWC_PART_FINAL)/6_final.spef $(VIEWS)/dwc_part.spef
-	cp $(NYLON_DWC_RESULTS)/6_final.gds $(VIEWS)/nylon_dwc.gds
-	cp $(NYLON_DWC_RESULTS)/6_final.v $(VIEWS)/nylon_dwc.v
-	cp $(NYLON_DWC_RESULTS)/6_final.spef $(VIEWS)/nylon_dwc.spef
+	cp $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco/6_final.gds $(VIEWS)/nylon_dwc.gds
+	cp $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco/6_final.v $(VIEWS)/nylon_dwc.v
+	cp $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco/6_final.spef $(VIEWS)/nylon_dwc.spef
 	cp constraints/nylon_dwc.sdc constraints/dwc_part.sdc $(VIEWS)/
 	cp $(NYLON_DWC_WORK)/bumps.csv $(VIEWS)/bumps.csv

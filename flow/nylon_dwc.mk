@@ -1,7 +1,8 @@
 # nylon_dwc layout on OpenROAD-flow-scripts, in build/nylon_dwc
 NYLON_DWC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 NYLON_DWC_WORK := $(NYLON_DWC_ROOT)/build/nylon_dwc
-NYLON_DWC_RESULTS = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/base
+NYLON_DWC_VARIANT ?= base
+NYLON_DWC_RESULTS = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/$(NYLON_DWC_VARIANT)
 FLOW_HOME ?= /opt/orfs/flow
 
 # Threads, and the processors they are pinned to, apart from the partition's
@@ -15,6 +16,7 @@ NYLON_DWC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 NYLON_DWC_ORFS = taskset -c $(NYLON_DWC_CPUS) $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(NYLON_DWC_ROOT)/flow/nylon_dwc/config.mk \
 	WORK_HOME=$(NYLON_DWC_WORK) \
+	FLOW_VARIANT=$(NYLON_DWC_VARIANT) \
 	NUM_CORES=$(NYLON_DWC_THREADS) \
 	DONT_USE_CELLS='$(NYLON_DWC_DONT_USE)'
 

@@ -1,7 +1,7 @@
 dwc_part: closing ECO, routed
 =============================
 
-The closing ECO (``flow/dwc_part/eco.tcl``, ``make dwc_part-eco``) repairs on the routed
+The closing ECO (``flow/common/eco.tcl``, ``make dwc_part-eco``) repairs on the routed
 partition (variant ``base``, RTL 80a7892) the two setup misses and the 13 slew misses of the first
 whole sign-off run (``dwc_part_signoff.rst``), from sign-off's own SS and FF parasitics, and
 writes the variant ``eco``. The repair is the same as before: ``repair_design`` buffers the two

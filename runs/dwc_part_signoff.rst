@@ -47,7 +47,7 @@ Causes and fixes:
 * The two setup misses run from the bank ring's row register to the lanes' weight registers
   through the coefficient set select, whose nets fan out to 9, 27 and 48 loads and cost about
   260 ps. The slew misses are on two nets of the same select. The closing ECO
-  (``flow/dwc_part/eco.tcl``, ``make dwc_part-eco``) repairs them on the routed database from
+  (``flow/common/eco.tcl``, ``make dwc_part-eco``) repairs them on the routed database from
   sign-off's parasitics: two buffers for slew, four cells sized up for setup, and, with the
   flow's 10 ps hold margin, two hold buffers.
 * Its first detailed route stopped with DRT-1231 on two scan enable pins next to the new cells,

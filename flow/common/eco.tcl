@@ -1,7 +1,8 @@
-# ECO on the routed partition: the last setup and slew misses that sign-off found, repaired in
-# place with incremental global and detailed routing. Reads ECO_SOURCE (the routed variant's
-# results folder) and writes 6_1_fill.odb of this variant, which the flow's final report and GDS
-# steps then take up.
+# ECO on a routed level: the last setup and slew misses that sign-off found, repaired in place
+# with incremental global and detailed routing. Reads ECO_SOURCE (the routed variant's results
+# folder) and writes 6_1_fill.odb of this variant, which the flow's final report and GDS steps
+# then take up. ECO_PRE_REPAIR_TCL, ECO_PRE_PLACE_TCL and ECO_PRE_DETAIL_ROUTE_TCL, where set,
+# hold a level's own steps.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set source_dir $::env(ECO_SOURCE)
@@ -39,7 +40,12 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)]} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
+
 # Slew and setup repair
+set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10
@@ -63,7 +69,7 @@ foreach inst [$block getInsts] {
 }
 
 # Only new and resized cells may move in legalization, so the routed neighbours keep their pin
-# access. Two sites of padding keep the changed cells off the neighbours' pins.
+# access. Two sites of padding (ECO_PADDING_SITES) keep the changed cells off the neighbours' pins.
 set locked {}
 foreach inst [$block getInsts] {
   if {$inst ni $changed_insts && [$inst getPlacementStatus] eq "PLACED"} {
@@ -71,8 +77,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set padding 2
+if {[info exists ::env(ECO_PADDING_SITES)]} {
+  set padding $::env(ECO_PADDING_SITES)
+}
 foreach inst $changed_insts {
-  dpl::set_padding_inst $inst 2 2
+  dpl::set_padding_inst $inst $padding $padding
+}
+if {[info exists ::env(ECO_PRE_PLACE_TCL)]} {
+  source $::env(ECO_PRE_PLACE_TCL)
 }
 detailed_placement
 foreach inst $locked {
@@ -123,6 +136,9 @@ global_route -end_incremental
 # detailed_route in the same session keeps the stopped route's markers and never clears them, so
 # we list the nets named in the errors and stop. make then runs the stage once more, with the
 # wires of those nets removed as well.
+if {[info exists ::env(ECO_PRE_DETAIL_ROUTE_TCL)]} {
+  source $::env(ECO_PRE_DETAIL_ROUTE_TCL)
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]

@@ -78,7 +78,7 @@ export IO_PLACER_V = M5
 # it is built (post_cts.tcl).
 export PRE_CTS_TCL = $(DWC_FLOW)/nylon_dwc/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
-  -clk_nets {clkbuf_column_clk_core clkbuf_strip_clk_core clk_ahb}
+  -clk_nets {clk_core_column clk_core_strip clk_ahb}
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DWC_FLOW)/nylon_dwc/post_cts.tcl

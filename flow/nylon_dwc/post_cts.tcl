@@ -126,7 +126,7 @@ proc ::internal_latency {lib} {
 }
 set internal [::internal_latency $::env(DWC_PART_VIEWS)/dwc_part_slow.lib]
 
-set root_net [$block findNet clkbuf_root_clk_core]
+set root_net [$block findNet clk_core_root]
 set band_x [expr {$column_edge - 20.0}]
 set partition_buffers {}
 foreach term $partition_pins {
@@ -142,7 +142,7 @@ foreach term $partition_pins {
     set x $band_x
     set y [expr {$pin_y - 4.0}]
   }
-  set output [::clock_buffer $block $buffer_master clkbuf_$part [expr {$x * $dbu}] [expr {$y * $dbu}] $root_net]
+  set output [::clock_buffer $block $buffer_master clkbuf_$part clk_core_$part [expr {$x * $dbu}] [expr {$y * $dbu}] $root_net]
   $term connect $output
   lappend partition_buffers [list $part $x $y]
 }

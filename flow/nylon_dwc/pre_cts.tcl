@@ -33,12 +33,13 @@ source $::env(DWC_FLOW)/nylon_dwc/array.tcl
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set column_edge [expr {round($array_x * $dbu)}]
 
-proc ::clock_buffer {block master name x y input_net} {
+# A driver and its net get different names: a netlist cannot hold a wire and a cell of one name.
+proc ::clock_buffer {block master name net_name x y input_net} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block $net_name]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -47,7 +48,7 @@ proc ::clock_buffer {block master name x y input_net} {
 set port_net [[$block findBTerm clk_core] getNet]
 set sinks [$port_net getITerms]
 set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set root_net [::clock_buffer $block $buffer_master clkbuf_root_clk_core \
+set root_net [::clock_buffer $block $buffer_master clkbuf_root_clk_core clk_core_root \
   [$port_box xMin] [expr {[$port_box yMax] + 2 * $dbu}] $port_net]
 
 set legs [dict create column {} strip {}]
@@ -66,7 +67,7 @@ foreach leg {column strip} {
     set sum_y [expr {$sum_y + $y}]
   }
   set count [llength $terms]
-  set arm_net [::clock_buffer $block $buffer_master clkbuf_${leg}_clk_core \
+  set arm_net [::clock_buffer $block $buffer_master clkbuf_${leg}_clk_core clk_core_$leg \
     [expr {$sum_x / $count}] [expr {$sum_y / $count}] $root_net]
   foreach term $terms {
     $term disconnect

@@ -19,6 +19,8 @@ proc ::on_row {rows x y} {
   return 0
 }
 
+# A cell stops 1 um short of a row's end, where the legalizer's padding would reach past it.
+set margin [$block getDbUnitsPerMicron]
 set moved 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isCoreAutoPlaceable]} continue
@@ -28,7 +30,7 @@ foreach inst [$block getInsts] {
   set best {}
   foreach row $rows {
     lassign $row lx ly ux uy
-    set row_x [expr {min(max($x, $lx), $ux - $width)}]
+    set row_x [expr {min(max($x, $lx + $margin), $ux - $width - $margin)}]
     set distance [expr {abs($row_x - $x) + abs($ly - $y)}]
     if {![llength $best] || $distance < [lindex $best 0]} {
       set best [list $distance $row_x $ly]
