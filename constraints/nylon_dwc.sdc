@@ -168,6 +168,13 @@ proc clock_registers {clock patterns} {
   return $found
 }
 
+# Reset synchronizers in shift mode
+if {$mode eq "shift"} {
+  # test_mode passes each reset port straight to its domain and leaves the synchronizer's flops
+  # unobserved (dwc_reset_sync's output mux), so their recovery and removal from the ports do not apply.
+  set_false_path -from [get_ports {rst_core_n rst_ahb_n}] -to [get_cells {u_core_reset.stage* u_ahb_reset.stage*}]
+}
+
 # Crossings between clk_ahb and clk_core
 # The bounds start at registers rather than at clocks, because in shift mode the core reset
 # reaches an AHB synchronizer straight from its port, which is timed as an input there.

@@ -30,10 +30,13 @@ sign-off runs of both levels:
    * - ``nylon_dwc.sdc``, ``dwc_part.sdc``
      - Constraints of both modes, selected by ``SIGNOFF_MODE`` (``func`` or ``shift``).
    * - ``bumps.csv``
-     - The bump map.
+     - The bump map (also committed as ``signoff/nylon_dwc_bumps.csv``, with its IR sources in
+       ``signoff/nylon_dwc_bumps.toml``): one row per bump with its net, centre and pad size.
 
-The top's own abstract and timing models, and the peak workload's IR report, are not written yet
-(see the README's open items).
+The layouts are those after each level's closing ECO (variant ``eco``). The peak workload's IR
+result is the ``ir`` check of each level's sign-off run (``build/signoff/NAME/ir/``), summed by
+``make check-ir``. The top's own abstract and timing models are not written, since the block is
+integrated as its GDS.
 
 Figures that rest on the SRAM macros are estimates, because the kit's macros have a typical
 timing view only and their power is the Liberty's flat per-edge energy.

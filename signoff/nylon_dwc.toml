@@ -5,11 +5,18 @@ patience = 6
 [vars]
 # the partition's views: the routed partition after its ECO; CI points this at the placed one
 part = "build/dwc_part/results/asap7/dwc_part/eco"
+# the layout after the closing ECO; the ECO itself reads the parasitics of variant base
+variant = "eco"
 
 [files]
 synth = "build/nylon_dwc/results/asap7/nylon_dwc/base/1_2_yosys.v"
-odb = "build/nylon_dwc/results/asap7/nylon_dwc/base/6_final.odb"
-gds = "build/nylon_dwc/results/asap7/nylon_dwc/base/6_final.gds"
+odb = "build/nylon_dwc/results/asap7/nylon_dwc/$variant/6_final.odb"
+gds = "build/nylon_dwc/results/asap7/nylon_dwc/$variant/6_final.gds"
+
+# the closing ECO may only size, buffer and swap, on the routed database
+[frozen]
+start = "build/nylon_dwc/results/asap7/nylon_dwc/base/6_final.odb"
+keep = ["logic", "pins", "outline"]
 
 [[mode]]
 name = "func"
@@ -47,6 +54,16 @@ name = "dwc_part"
 lef = "$part/dwc_part.lef"
 gds = "$part/6_final.gds"
 lib = { slow = "$part/dwc_part_slow.lib", typical = "$part/dwc_part_typical.lib", fast = "$part/dwc_part_fast.lib" }
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[11]", "ahb_hrdata[12]", "ahb_hrdata[13]", "ahb_hrdata[14]", "ahb_hrdata[15]", "ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[22]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "the widest readable field of the register map is 11 bits (WIDTH and HEIGHT), and bits not listed read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an address phase is taken on HTRANS[1] alone, since the slave treats SEQ as NONSEQ and BUSY as IDLE, as AHB-Lite allows"
 
 # crossings between clk_ahb and clk_core, as the plan lists them under clocks, resets and crossings
 [[crossing]]
