@@ -154,3 +154,39 @@ the tool's lines, the diagnosis and the fix.
      - not read
      - 0
      - 5,508 um2
+   * - dwc_part, closing ECO, sign-off with figures recorded (``dwc_part_eco``)
+     - 80a7892
+     - SIGNOFF PASS
+     - +9.0 ps (sign-off)
+     - 0
+     - +6.9 ps
+     - not read
+     - 0
+     - 5,508 um2
+   * - nylon_dwc, tree builder's macro tree on the partitions (``nylon_dwc_clock``)
+     - 80a7892
+     - clock tree, stopped
+     - -180 ps
+     - not read
+     - -738 ps
+     - not run
+     - not run
+     - see record
+   * - nylon_dwc, two-arm tree, balanced partitions (``nylon_dwc_clock``)
+     - 80a7892
+     - global route
+     - -74.4 ps
+     - -1.80 ns
+     - +15.0 ps
+     - 0
+     - not run
+     - 3,021 um2
+   * - nylon_dwc, routed, whole sign-off run (``nylon_dwc_signoff``)
+     - 80a7892
+     - GDS, sign-off
+     - -53.3 ps (sign-off)
+     - -0.49 ns
+     - +5.9 ps
+     - 0
+     - 0
+     - 2,927 um2
