@@ -68,7 +68,6 @@ signoff-dwc_part: dwc_part-final
 
 signoff-nylon_dwc: signoff-dwc_part
 	$(MAKE) nylon_dwc-final DWC_PART_VIEWS=$(DWC_PART_FINAL)
-	$(MAKE) nylon_dwc-eco DWC_PART_VIEWS=$(DWC_PART_FINAL)
 	$(MAKE) nylon_dwc-bumps DWC_PART_VIEWS=$(DWC_PART_FINAL)
 	signoff run signoff/nylon_dwc.toml -j $(SIGNOFF_CORES)
 
@@ -95,7 +94,8 @@ dwc_part-eco-stages:
 	  { test -s $(DWC_PART_RESULTS)/eco_access_nets.txt && $(DWC_PART_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_access; }
 	$(DWC_PART_ORFS) do-6_report do-gds
 
-# ECO on the routed top, in the same way, into variant eco
+# ECO on the routed top, in the same way, into variant eco. Its first run missed more than it
+# repaired (runs/nylon_dwc_signoff.rst), so sign-off and the views take the routed layout.
 NYLON_DWC_ECO_SPEF ?= $(abspath build/nylon_dwc/eco_signoff/parasitics)
 NYLON_DWC_BASE = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/base
 
@@ -107,6 +107,7 @@ nylon_dwc-eco:
 
 NYLON_DWC_ECO_RUN = $(NYLON_DWC_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
 	ECO_SOURCE=$(NYLON_DWC_BASE) ECO_SPEF=$(NYLON_DWC_ECO_SPEF) \
+	ECO_ROUTE_LAYERS_TCL=$(abspath flow/nylon_dwc/fastroute.tcl) \
 	ECO_PRE_REPAIR_TCL=$(abspath flow/nylon_dwc/eco_pre_repair.tcl) \
 	ECO_PRE_PLACE_TCL=$(abspath flow/nylon_dwc/pre_detail_place.tcl) ECO_PADDING_SITES=0 \
 	ECO_PRE_DETAIL_ROUTE_TCL=$(abspath flow/nylon_dwc/pre_detail_route.tcl)
@@ -127,8 +128,8 @@ views: signoff-nylon_dwc
 	for corner in slow typical fast; do cp $(DWC_PART_FINAL)/dwc_part_$$corner.lib $(VIEWS)/; done
 	cp $(DWC_PART_FINAL)/6_final.v $(VIEWS)/dwc_part.v
 	cp $(DWC_PART_FINAL)/6_final.spef $(VIEWS)/dwc_part.spef
-	cp $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco/6_final.gds $(VIEWS)/nylon_dwc.gds
-	cp $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco/6_final.v $(VIEWS)/nylon_dwc.v
-	cp $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco/6_final.spef $(VIEWS)/nylon_dwc.spef
+	cp $(NYLON_DWC_RESULTS)/6_final.gds $(VIEWS)/nylon_dwc.gds
+	cp $(NYLON_DWC_RESULTS)/6_final.v $(VIEWS)/nylon_dwc.v
+	cp $(NYLON_DWC_RESULTS)/6_final.spef $(VIEWS)/nylon_dwc.spef
 	cp constraints/nylon_dwc.sdc constraints/dwc_part.sdc $(VIEWS)/
 	cp $(NYLON_DWC_WORK)/bumps.csv $(VIEWS)/bumps.csv

@@ -190,3 +190,12 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - 0
      - 2,927 um2
+   * - nylon_dwc, closing ECO (``nylon_dwc_signoff``)
+     - 80a7892
+     - GDS, sign-off, not taken
+     - -95.9 ps (sign-off)
+     - -0.88 ns
+     - +5.9 ps (ECO session)
+     - 0
+     - 0, 2 open nets
+     - 2,927 um2 and 84 cells

@@ -77,8 +77,9 @@ Causes and fixes:
   files' address and write data at the north end of the column, 250 to 300 um away, where the
   repair buffered over the partitions and the legalizer moved the buffers off again. The slew
   misses are the same long nets. The closing ECO (``flow/common/eco.tcl`` with the top's hooks,
-  ``make nylon_dwc-eco``) repairs both from sign-off's parasitics.
-* The stitching joins three chain ends straight to their ``scan_out`` ports. The ECO buffers them.
+  ``make nylon_dwc-eco``) was run on them, and made them worse (see below).
+* The stitching joins three chain ends straight to their ``scan_out`` ports, which the ECO
+  buffers.
 * The removal check from ``rst_core_n`` to the synchronizer's flops in shift mode does not apply,
   since ``test_mode`` passes the port straight through ``dwc_reset_sync``'s output mux. The SDC
   now gives it a false path in shift mode, with that reason.
@@ -134,3 +135,50 @@ from the nearest row, and the link over ``u_part1`` reaches it with a slew of ab
 the partition's Liberty view does not see but its own clock tree does. The hold misses at FF (5
 endpoints, -3.2 ps) are inside ``u_part3`` for the same reason. A wider wire for that link
 (a non-default rule) is the next step.
+
+Closing ECO
+-----------
+
+The closing ECO of the partition (``flow/common/eco.tcl``) ran on the routed top with the top's
+own steps (``make nylon_dwc-eco``): the global router's M8 range, a buffer at each chain output
+that leaves a flop straight for its port, off-row cells moved onto rows before legalization, and
+no placement padding, since the legalizer crashed with it (``dpl::PlacementDRC::checkPadding``,
+signal 11). From sign-off's parasitics it buffered 79 slew nets, sized up 4 cells for setup, added
+2 hold buffers and the 3 port buffers (84 cells added, 9 resized), and its own timing then read
++8.0 ps of setup. Detailed routing of the 102 changed nets took 40 minutes at four threads (21 GB
+at its peak) and ended with no violation.
+
+Sign-off of that layout (variant ``eco``) was worse than the routed one:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.095871 ns (at least 0), u_skew.phase$_SDFF_PN0_/QN to
+        u_skew.u_skew1.u_macro/wdata_in[35]; 22 of 7558 endpoints miss, by 0.8806 ns in all
+   fail slew/func/SS: 25 pins over; worst wire11113/A 0.8733 ns (at most 0.32)
+   fail opens: 2 of 22220 signal nets open: scan_out_driver_1711085 ..., scan_out_driver_1611084 ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off)
+     - Routed (``base``)
+     - After the ECO (``eco``)
+   * - Setup, func, SS
+     - -53.3 ps, 21 endpoints
+     - -95.9 ps, 22 endpoints
+   * - Pins over the slew limit, SS
+     - 102, worst 623 ps
+     - 25, worst 873 ps
+   * - Chain outputs without a buffer
+     - 3
+     - 0, two of their new nets open
+
+The repair buffered nets that cross the partitions, where no row lies. The buffers were then
+moved to the nearest row, which left the longest spans longer than the repair had assumed. The
+two open nets are the new nets of the port buffers: the buffers were inserted before the
+incremental global route started, so the router had no guides for them. The stage now inserts
+them after it starts (not run again yet). Sign-off, the views and the figures above therefore
+take the routed layout, and the misses stay in ``signoff/pending``. A repair of these nets
+needs repeaters placed along the column and the strip rather than over the partitions, which
+the next run of the placement can give.

@@ -124,6 +124,36 @@ proc region {pin copies} {
   return top
 }
 
+# Clock tree of each level: insertion delay (rising clock arrival at the register clock pins,
+# late at the slow corner and early at the fast one) and skew, the spread of those arrivals
+set side [expr {$role eq "fast" ? "min" : "max"}]
+sta::find_timing_cmd 1
+set arrivals {}
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+    if {$path eq "NULL"} continue
+    dict lappend arrivals "[region $pin $copies] [get_name $clock]" [expr {[$path arrival] * 1e12}]
+  }
+}
+if {![dict size $arrivals]} {
+  fail "no register clock pin has an arrival"
+}
+puts ""
+puts "clock tree ($side arrival at the register clock pins)"
+puts [format "  %-22s %10s %10s %10s %10s %10s" "level, clock" registers "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
+foreach key [lsort [dict keys $arrivals]] {
+  set values [dict get $arrivals $key]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  puts [format "  %-22s %10d %10.1f %10.1f %10.1f %10.1f" $key [llength $values] $low \
+    [expr {$sum / [llength $values]}] $high [expr {$high - $low}]]
+}
+
 set verdict PASS
 set worst_paths {}
 foreach {check side} {setup max hold min} {

@@ -5,18 +5,14 @@ patience = 6
 [vars]
 # the partition's views: the routed partition after its ECO; CI points this at the placed one
 part = "build/dwc_part/results/asap7/dwc_part/eco"
-# the layout after the closing ECO; the ECO itself reads the parasitics of variant base
-variant = "eco"
+# the routed layout; the closing ECO's layout (variant eco) missed more than it repaired
+variant = "base"
 
 [files]
 synth = "build/nylon_dwc/results/asap7/nylon_dwc/base/1_2_yosys.v"
 odb = "build/nylon_dwc/results/asap7/nylon_dwc/$variant/6_final.odb"
 gds = "build/nylon_dwc/results/asap7/nylon_dwc/$variant/6_final.gds"
 
-# the closing ECO may only size, buffer and swap, on the routed database
-[frozen]
-start = "build/nylon_dwc/results/asap7/nylon_dwc/base/6_final.odb"
-keep = ["logic", "pins", "outline"]
 
 [[mode]]
 name = "func"

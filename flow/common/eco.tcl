@@ -1,8 +1,8 @@
 # ECO on a routed level: the last setup and slew misses that sign-off found, repaired in place
 # with incremental global and detailed routing. Reads ECO_SOURCE (the routed variant's results
 # folder) and writes 6_1_fill.odb of this variant, which the flow's final report and GDS steps
-# then take up. ECO_PRE_REPAIR_TCL, ECO_PRE_PLACE_TCL and ECO_PRE_DETAIL_ROUTE_TCL, where set,
-# hold a level's own steps.
+# then take up. ECO_ROUTE_LAYERS_TCL, ECO_PRE_REPAIR_TCL, ECO_PRE_PLACE_TCL and
+# ECO_PRE_DETAIL_ROUTE_TCL, where set, hold a level's own steps.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set source_dir $::env(ECO_SOURCE)
@@ -40,14 +40,18 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
-if {[info exists ::env(ECO_PRE_REPAIR_TCL)]} {
-  source $::env(ECO_PRE_REPAIR_TCL)
+if {[info exists ::env(ECO_ROUTE_LAYERS_TCL)]} {
+  source $::env(ECO_ROUTE_LAYERS_TCL)
 }
 
 # Slew and setup repair
+# A level's own edits come after the incremental route starts, so that their new nets get routed.
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)]} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer"
 

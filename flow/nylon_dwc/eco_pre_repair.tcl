@@ -1,6 +1,3 @@
-# Global route layers, as in the flow
-source $::env(DWC_FLOW)/nylon_dwc/fastroute.tcl
-
 # Chain outputs
 # The stitching joins a chain's last flop straight to its scan_out port, and every switching port
 # needs a buffer of its own.
