@@ -409,6 +409,10 @@ passed at commit af606be:
      - 20,297
      - SCAN PASS
 
+On the final layouts (the partition after its closing ECO, the top as routed, at commit
+99410f9) the check passed again: all twenty chains shifted the pattern through, with the same
+lengths.
+
 The partition takes about a minute and the top about eight. Every chain of the top has flops of
 one clock only (``clk_ahb`` on chain 19, ``clk_core`` on the others), and the four reset
 synchronizer flops are the only ones off the chains. For the top's final run, ``TOP_FINAL`` is
@@ -435,3 +439,22 @@ Each kind of fault was put into a copy of a netlist once, and each copy failed:
      - ``chain 16 mixes clocks: clk_ahb (1 flops), clk_core (979 flops)``
 
 The check shifts only. Capture, and the timing of shift mode, are left to sign-off.
+
+Flat timing, clock trees and IR
+-------------------------------
+
+``make check-flat`` reads both levels' sign-off netlists and parasitics in OpenSTA, with every
+partition copy by its path, and times them flat in both modes at SS and FF with the committed SDC.
+It fails on any negative slack and prints, for each level and clock, the insertion delay (the
+rising clock arrival at the register clock pins) and its spread, which is the skew. It fails on
+a missing file, a netlist that does not link or a register with no clock arrival.
+
+``make check-ir`` adds the two levels' worst static drops from their sign-off runs and scales the
+sum to 1.25 times the power of the run that gave it, against the specification's 3% per rail.
+``make check-power`` runs the power and IR checks again on the sparse throughput run and compares
+its power with the peak workload's. ``make check-slvt`` counts the SLVT cells of each level's final
+netlist, and ``make check-latency`` runs the bench's runs with the latency monitor bound in and
+reports the worst sparse-window latency.
+
+The figures of these checks on the final layouts stand in the README, and their misses in
+``signoff/pending``.

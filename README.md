@@ -13,9 +13,9 @@ one hardened partition, `dwc_part`, with 24 SRAM macros in all.
 
 The RTL is frozen at commit 80a7892. The partition's figures come from its sign-off run on the
 layout of its closing ECO (flow at commit 5c97cf1, `runs/dwc_part_eco.rst`). The top's come from
-its sign-off run and the project's own checks on the routed layout (flow at commit 9a6372a,
-`runs/nylon_dwc_signoff.rst`), unless a row says otherwise. `signoff` is the project's sign-off
-command.
+its sign-off run and the project's own checks on its routed layout (flow at commit 009729b, with
+the clock nets renamed as at 9a6372a, `runs/nylon_dwc_signoff.rst`), unless a row says otherwise.
+`signoff` is the project's sign-off command.
 
 | Target (SS 0.63 V 100 C, hold also at FF) | Limit | Measured | Source |
 |---|---|---|---|
@@ -23,8 +23,9 @@ command.
 | Partition setup, hold | 841.75 ps, 25 ps / 8 ps uncertainty, 5% OCV | +9.0 ps, +6.9 ps (FF) | partition sign-off |
 | Top setup, func | 841.75 ps | -53.3 ps on 21 endpoints (TT +106.7, FF +179.0) | top sign-off, routed |
 | Top hold, func | 8 ps uncertainty | +5.9 ps (FF) | top sign-off, routed |
-| Shift mode (100 MHz), top | met | setup +335.4 ps; removal -54.7 ps at the reset synchronizer, since excepted in the SDC | top sign-off, routed |
+| Shift mode (100 MHz), top | met | setup +335.4 ps, hold +16.5 ps | top sign-off, routed |
 | Flat timing, both levels | met in both modes at SS and FF | func: setup -70.2 ps (SS), hold -3.2 ps (FF); shift: pass | `make check-flat` |
+| Clock insertion delay and skew (SS, flat) | | top 543 ps mean, 115 ps skew; partitions 562 to 586 ps mean, 76 ps skew each | `make check-flat` |
 | Sparse throughput | at least 0.98 pixel per cycle | 0.9965 | bench `+test=sparse` |
 | Dense throughput (peak workload) | at most 3.06 cycles per pixel | 2.6685 | bench `+test=workload` |
 | Peak workload length | under 50,000 cycles | 37,426 | bench `+test=workload` |
@@ -37,13 +38,16 @@ command.
 | Top's own cells | limit 24,000 | 16,768 after synthesis, 21,481 placed | sign-off |
 | DRC, LVS, routing | clean | both levels: 0 violations, LVS pass, no opens or shorts | sign-off |
 | Clock slew at flops | at most 60 ps (TT) | partition pass; top 88 ps at 57 of 3,245 flops | sign-off clocks |
-| Full scan | every flop | 20 chains (16 of 1,066 flops in the partitions, 4 of the top's) | `make check-scan` |
+| Full scan | every flop | 20 chains shifted through (16 of 1,066 flops in the partitions, 980, 983, 981 and 297 in the top's) | `make check-scan` |
+| Sparse run's power beside the peak workload's | reported | 141.9 mW against 166.6 mW (partition 27.6 against 33.6 mW) | `make check-power` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.4% and 99.0%; 93.3% and 100% | `signoff --only coverage,mutants` |
 
 ## Status
 
-`dwc_part` is **signed off**. `nylon_dwc` is **not signed off**. Every miss of the top stands in
-`signoff/pending` with its figure.
+`dwc_part` is **signed off** (SIGNOFF PASS). `nylon_dwc` is **not signed off**: its whole run on
+the routed layout gives SIGNOFF OPEN, with 26 checks passed (the partition's own run among them,
+as the levels check) and ir, slack, clocks and electrical open. Every miss stands in
+`signoff/pending` with its figure, and both levels' figures are recorded in `runs/signoff.csv`.
 
 Closed:
 
@@ -58,7 +62,11 @@ Closed:
 * The top from synthesis to GDS on the partition's views: plain channels, a clock tree built as
   two arms with each partition's registers balanced to the top's, global route with no overflow,
   detailed route with no violation, and a whole sign-off run in which equivalence, RTL comparison,
-  crossings, DRC, LVS, grid, routing, constraints, gate-level simulation and power pass.
+  crossings, DRC, LVS, grid, routing, constraints, exceptions, gate-level simulation, power,
+  structure and levels pass.
+* The project's own checks on the final netlists: scan shift through all twenty chains,
+  the four-state reset run at both levels, SLVT share, worst latency, and the sparse run's power
+  beside the peak workload's pass. Flat timing and the summed IR drop fail (below).
 * The bump map (`scripts/bump_map.tcl`, committed as `signoff/nylon_dwc_bumps.csv` and used as
   the IR sources).
 * CI (`make ci`): lock, design, bench, mutants and coverage; the partition through placement with
@@ -68,16 +76,17 @@ Open:
 
 * Top setup: -53.3 ps on 21 endpoints from the strip's packing registers to the register files at
   the north end of the column, and 102 pins over the slew limit on the same long nets. The
-  scripted closing ECO (`make nylon_dwc-eco`) repairs them; its result is in
-  `runs/nylon_dwc_signoff.rst`.
+  scripted closing ECO (`make nylon_dwc-eco`) made them worse (-95.9 ps), because its buffers
+  over the partitions were legalized away from their nets, so the routed layout stands
+  (`runs/nylon_dwc_signoff.rst`). Three chain outputs still leave their flops unbuffered.
 * Flat timing: `u_part3`'s clock pin is reached over 160 um of unbuffered wire with a slew of
   about 430 ps, which its Liberty view does not show. Flat timing then misses setup by 70.2 ps
   (SS) and hold by 3.2 ps inside `u_part3` (FF).
 * Static IR: 3.45% and 3.68% at 1.25 times peak power against 3%, at the skew buffer's register
   files, which the top's grid reaches through few vias.
 * Clock slew: 88 ps at 57 of the top's flops against 60 ps at TT.
-* The sparse run's power beside the peak workload's, and the scan flush of the top's final
-  netlist (see `signoff/pending`).
+* Static timing of the top is judged by the partition's Liberty views, which leave out the slew at
+  `u_part3`'s clock pin, so the top's own slack is better than the flat figure.
 
 ## Using the repository
 
