@@ -199,3 +199,12 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - 0, 2 open nets
      - 2,927 um2 and 84 cells
+   * - nylon_dwc, routed, sign-off with figures recorded (``nylon_dwc_signoff``)
+     - 80a7892
+     - GDS, SIGNOFF OPEN
+     - -53.3 ps (sign-off)
+     - -0.49 ns
+     - +5.9 ps
+     - 0
+     - 0
+     - 2,927 um2

@@ -92,6 +92,16 @@ Causes and fixes:
   tree builder left long in the narrow band. It needs smaller clusters there, which this run did
   not try.
 
+With the read data bits and ``HTRANS[0]`` allowed, the shift-mode exception in the SDC and
+``signoff/pending`` rewritten to the misses above, the run was repeated on the same layout with
+``--record``::
+
+    SIGNOFF OPEN nylon_dwc (not signed off): 26 passed; open: ir, slack, clocks, electrical;
+    not applicable: frozen, antenna, faults, record
+
+Shift mode now passes (+335.4 ps setup, +16.5 ps hold at SS), and the levels check finds the
+partition's passing run on the same GDS.
+
 Flat timing
 -----------
 
