@@ -200,6 +200,17 @@ module nylon_dwc (
   logic [3:0]   res_valid;
   logic [3:0]   res_ready;
   logic [127:0] res_data;
+  // Bit 7 of every result byte is zero: the requantizer's result is seven bits, and the partition
+  // drives bit 7 from a tie cell. The top takes it as zero here, so that no constant crosses the
+  // partition array on a 160 um link (the top's sign-off read 388 ps of slew at the far end).
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0] part_res_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar b = 0; b < 16; b++) begin : g_result_byte
+    assign res_data[8*b+7]   = 1'b0;
+    assign res_data[8*b +: 7] = part_res_data[8*b +: 7];
+  end
 
   dwc_part u_part0 (
     .clk_core       (clk_core),
@@ -219,7 +230,7 @@ module nylon_dwc (
     .tok_plane_last (tok_plane_last),
     .res_valid      (res_valid[0]),
     .res_ready      (res_ready[0]),
-    .res_data       (res_data[31:0])
+    .res_data       (part_res_data[31:0])
   );
 
   dwc_part u_part1 (
@@ -240,7 +251,7 @@ module nylon_dwc (
     .tok_plane_last (tok_plane_last),
     .res_valid      (res_valid[1]),
     .res_ready      (res_ready[1]),
-    .res_data       (res_data[63:32])
+    .res_data       (part_res_data[63:32])
   );
 
   dwc_part u_part2 (
@@ -261,7 +272,7 @@ module nylon_dwc (
     .tok_plane_last (tok_plane_last),
     .res_valid      (res_valid[2]),
     .res_ready      (res_ready[2]),
-    .res_data       (res_data[95:64])
+    .res_data       (part_res_data[95:64])
   );
 
   dwc_part u_part3 (
@@ -282,7 +293,7 @@ module nylon_dwc (
     .tok_plane_last (tok_plane_last),
     .res_valid      (res_valid[3]),
     .res_ready      (res_ready[3]),
-    .res_data       (res_data[127:96])
+    .res_data       (part_res_data[127:96])
   );
 
   assign scan_out[19:16] = 4'd0;

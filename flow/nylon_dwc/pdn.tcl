@@ -8,16 +8,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 to M6 feed the top's own cells as in the partition, and stop at the partitions, whose
 # obstructions cover M1 to M6. M7 runs over the whole core and lands on the partitions' M6 pins.
 # Its pairs take 1.2 um in every 10.8 um, which leaves about 150 of every 169 M7 tracks to the
-# north partitions' links. M8 and M9 are power only, and every 16 um bump pad covers two straps
-# of each net on M9.
+# north partitions' links. M8 and M9 are power only. Their straps are 1.9 um wide (the deck allows
+# 2.0) at 6.0 um pairs, 63% of each layer, and every 16 um bump pad covers two or three straps of
+# each net on M9. At 1.6 um in 8.1 um pairs (40%), the top's second routed layout dropped 1.28%
+# (VDD) and 1.20% (VSS) at the workload's power, against 1.2%; the same layout with the two
+# layers' resistance scaled to 63% dropped 1.16% and 1.12%. With M8, M9 and their vias at nearly
+# no resistance it dropped 0.88%, and with M1, M2, M5 and the vias below M5 so, still 1.18%: M8
+# and M9, between bumps 50 um apart, hold the largest share that no signal route depends on.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 8.1 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 8.1 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -76,6 +76,14 @@ proc ::mean_arrival {pins} {
 
 set buffer_cell BUFx12f_ASAP7_75t_L
 set buffer_master [[ord::get_db] findMaster $buffer_cell]
+# Delay stages drive one buffer each. As BUFx12f, stacked beside their arm buffer, twelve of them
+# made the top's worst drop (1.28% of VDD, at the workload's power, in the second routed layout).
+# BUFx4f gives about the same delay for a third of the current (SS Liberty, into 2.88 fF from a
+# 10 ps edge: 19.6 ps against 18.0, 0.82 fJ of internal energy a cycle against 2.30, and 0.98 fF
+# of input against 2.26). Each stage stands 1.08 um (four rows, or along the strip) further from
+# the buffer that it feeds than the last.
+set delay_cell BUFx4f_ASAP7_75t_L
+set delay_step 1.08
 source $::env(DWC_FLOW)/nylon_dwc/array.tcl
 set column_edge $array_x
 set register_pins {}
@@ -100,8 +108,8 @@ for {set round 0} {$round < 6} {incr round} {
   set arm [$block findInst clkbuf_${early}_clk_core]
   lassign [$arm getLocation] x y
   set input [get_pins clkbuf_${early}_clk_core/A]
-  insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $input] -load_pins $input \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
+  insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $input] -load_pins $input \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0 + $round * $delay_step}]] \
     -buffer_name clkbuf_delay_${early}_$round
   estimate_parasitics -placement
 }
@@ -196,7 +204,7 @@ proc ::partition_latencies {partition_buffers internal} {
   return $latencies
 }
 
-for {set round 0} {$round < 16} {incr round} {
+for {set round 0} {$round < 24} {incr round} {
   set registers [::mean_arrival $register_pins]
   set latencies [::partition_latencies $partition_buffers $internal]
   set latest [tcl::mathfunc::max {*}$latencies]
@@ -206,8 +214,8 @@ for {set round 0} {$round < 16} {incr round} {
     set arm [$block findInst clkbuf_${leg}_clk_core]
     lassign [$arm getLocation] x y
     set input [get_pins clkbuf_${leg}_clk_core/A]
-    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $input] -load_pins $input \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $input] -load_pins $input \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0 + $round * $delay_step}]] \
       -buffer_name clkbuf_delay_${leg}_registers_$round
   }
   estimate_parasitics -placement
@@ -216,12 +224,12 @@ for {set round 0} {$round < 16} {incr round} {
 set registers [::mean_arrival $register_pins]
 foreach entry $partition_buffers {
   lassign $entry part x y
-  for {set round 0} {$round < 12} {incr round} {
+  for {set round 0} {$round < 18} {incr round} {
     set latency [expr {[::clock_pin_arrival $part] + $internal}]
     if {$latency >= $registers - 10.0} break
     set input [get_pins clkbuf_$part/A]
-    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $input] -load_pins $input \
-      -location [list $x [expr {$y - 1.0}]] -buffer_name clkbuf_delay_${part}_$round
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $input] -load_pins $input \
+      -location [list [expr {$x - $round * $delay_step}] [expr {$y - 1.0}]] -buffer_name clkbuf_delay_${part}_$round
     estimate_parasitics -placement
   }
   puts [format "%s/clk_core: buffer at (%.1f, %.1f), %d delay buffers, registers at %.1f ps" \
@@ -243,12 +251,13 @@ foreach inst [$block getInsts] {
   set box [[$inst findITerm wclk] getBBox]
   set x [expr {double([$box xMin]) / $dbu - 4.0}]
   set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
-  for {set round 0} {$round < 8} {incr round} {
+  for {set round 0} {$round < 12} {incr round} {
     set arrival [::rise_arrival $name/wclk]
     if {$arrival >= $registers + 50.0} break
     set pin [get_pins $name/wclk]
-    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list $x $y] -buffer_name clkbuf_delay_${short}_wclk_$round -net_name clk_core_${short}_wclk_$round
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {$x - $round * $delay_step}] $y] -buffer_name clkbuf_delay_${short}_wclk_$round \
+      -net_name clk_core_${short}_wclk_$round
     estimate_parasitics -placement
   }
   puts [format "%s/wclk: %d delay buffers, at %.1f ps against the registers' %.1f" $name $round \
