@@ -18,6 +18,10 @@ proc ::pin_point {iterm} {
 # signal pin of a north partition gets a buffer in the strip right under it, which drives the
 # pin's loads (an output) or the pin (an input). The vertical wire between them is left to the
 # router (post_cts.tcl can put it on a wide rule, which is off by default).
+# The buffer and its link are kept from the resizer from here on. Left free until global routing,
+# a repair replaced u_part2's tok_valid drop buffer in a third placement, and buffered the link
+# into the column at the height of the pin, so that it ran from the strip to the column and back
+# under the partition (-161 ps after the tree, against +156 ps in the placement before).
 set drop_y [expr {$strip_top - 3.0}]
 set drop_buffers 0
 foreach part [list [$block findInst u_part2] [$block findInst u_part3]] {
@@ -40,6 +44,17 @@ foreach part [list [$block findInst u_part2] [$block findInst u_part3]] {
     if {![llength $loads] || [llength [$net getBTerms]]} continue
     insert_buffer -buffer_cell $drop_buffer_cell -net [get_nets [$net getName]] -load_pins $loads \
       -location [list $px $drop_y] -buffer_name drop_buffer_$drop_buffers -net_name drop_net_$drop_buffers
+    # The pin's net is now the link, between the pin and its drop buffer.
+    set link [$term getNet]
+    if {[llength [$link getITerms]] != 2} {
+      utl::error FLW 982 "Link of [$part getName]/$pin_name has [llength [$link getITerms]] pins, not 2."
+    }
+    foreach other [$link getITerms] {
+      if {[$other getInst] ne $part} {
+        [$other getInst] setDoNotTouch 1
+      }
+    }
+    $link setDoNotTouch 1
     incr drop_buffers
   }
 }
