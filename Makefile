@@ -69,6 +69,7 @@ signoff-dwc_part: dwc_part-final
 signoff-nylon_dwc: signoff-dwc_part
 	$(MAKE) nylon_dwc-final DWC_PART_VIEWS=$(DWC_PART_FINAL)
 	$(MAKE) nylon_dwc-bumps DWC_PART_VIEWS=$(DWC_PART_FINAL)
+	$(MAKE) nylon_dwc-eco DWC_PART_VIEWS=$(DWC_PART_FINAL)
 	signoff run signoff/nylon_dwc.toml -j $(SIGNOFF_CORES)
 
 own-checks: check-scan check-xprop check-flat check-slvt check-ir check-latency check-power
@@ -95,10 +96,10 @@ dwc_part-eco-stages:
 	  { test -s $(DWC_PART_RESULTS)/eco_access_nets.txt && $(DWC_PART_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_access; }
 	$(DWC_PART_ORFS) do-6_report do-gds
 
-# ECO on the routed top, in the same way, into variant eco. Its first run missed more than it
-# repaired (runs/nylon_dwc_signoff.rst), so sign-off and the views take the routed layout.
+# ECO on the routed top, in the same way, into variant eco, which sign-off and the views take
 NYLON_DWC_ECO_SPEF ?= $(abspath build/nylon_dwc/eco_signoff/parasitics)
 NYLON_DWC_BASE = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/base
+NYLON_DWC_FINAL = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco
 
 nylon_dwc-eco:
 	signoff run signoff/nylon_dwc.toml --only parasitics -D variant=base -j $(SIGNOFF_CORES) --out build/nylon_dwc/eco_signoff
@@ -129,8 +130,8 @@ views: signoff-nylon_dwc
 	for corner in slow typical fast; do cp $(DWC_PART_FINAL)/dwc_part_$$corner.lib $(VIEWS)/; done
 	cp $(DWC_PART_FINAL)/6_final.v $(VIEWS)/dwc_part.v
 	cp $(DWC_PART_FINAL)/6_final.spef $(VIEWS)/dwc_part.spef
-	cp $(NYLON_DWC_RESULTS)/6_final.gds $(VIEWS)/nylon_dwc.gds
-	cp $(NYLON_DWC_RESULTS)/6_final.v $(VIEWS)/nylon_dwc.v
-	cp $(NYLON_DWC_RESULTS)/6_final.spef $(VIEWS)/nylon_dwc.spef
+	cp $(NYLON_DWC_FINAL)/6_final.gds $(VIEWS)/nylon_dwc.gds
+	cp $(NYLON_DWC_FINAL)/6_final.v $(VIEWS)/nylon_dwc.v
+	cp $(NYLON_DWC_FINAL)/6_final.spef $(VIEWS)/nylon_dwc.spef
 	cp constraints/nylon_dwc.sdc constraints/dwc_part.sdc $(VIEWS)/
 	cp $(NYLON_DWC_WORK)/bumps.csv $(VIEWS)/bumps.csv

@@ -421,7 +421,12 @@ vertical M7 wire over the south partition. Every net between the column and the 
 where its path turns, in the corner of the L, so that the resizer buffers two straight legs
 along rows rather than a Steiner tree over ``u_part0``. The north partitions' links stay at the
 minimum width: a 160 nm rule on their clock and output links made global routing crawl, and the
-partition's BUFx12f output drivers drive them instead.
+partition's BUFx12f output drivers drive them instead (its result, token-ready and scan outputs).
+The drop buffers and their links are kept from the resizer from global placement on, since a
+repair that was free to rebuffer them once led a link through the column and back. Bit 7 of each
+result byte is zero (the requantizer's result has seven bits, and the partition drives that bit
+from a tie cell), so the top takes it as zero and leaves those four outputs of each partition
+open: a tie cell's constant on a 160 um link read 388 ps of slew at its far end.
 
 The core clock enters at the corner of the column and the strip. A root buffer there drives one
 arm for each leg of the L, each with an H-tree of its own, and one driver beside each
@@ -432,7 +437,9 @@ partition gets buffers ahead of its driver until it matches them. ``u_part3``'s 
 from the nearest row, so the last link to it crosses ``u_part1`` unbuffered. The register files'
 write clocks get delay buffers to 50 ps after the registers'
 mean arrival, since their write data come from the strip, 200 um and more away, and their read
-data leave with over 400 ps to spare.
+data leave with over 400 ps to spare. The delay stages are BUFx4f, a third of a BUFx12f's
+current for about the same delay into one buffer, each 1.08 um beyond the last: twelve BUFx12f
+stacked beside the column's arm buffer made the top's worst drop.
 
 Power grid and bumps
 --------------------
@@ -442,7 +449,8 @@ the partition's supply pins. The M5 straps cross the banks' M4 supply pins. At t
 over each partition land on its M6 pins, at a pitch that leaves the M7 tracks that the north
 partitions' links need. Each register file of the skew buffer (6.5 mW on 8.4 by 33.6 um) gets
 straps of its own: M5 pairs at 1.08 um across its M4 rails, M6 and M7 pairs at 2.16 um, joined to
-the top's M8. Above them are wide M8 and M9 meshes, and a bump array at 50 um pitch
+the top's M8. Above them are M8 and M9 meshes of 1.9 um straps in 6.0 um pairs (63% of each
+layer; the deck allows 2.0 um), and a bump array at 50 um pitch
 over the whole outline, with VDD and VSS alternating in a checkerboard. The bump map is written
 by a script and handed over, and each bump is an IR source on the M9 straps under its pad.
 
@@ -479,7 +487,14 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 80a7892. From there on CI runs coverage with the bench, and an RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. Changes since:
+
+* ddda5d9, ``nylon_dwc``: bit 7 of each result byte is taken as zero at the top rather than from
+  the partition, which drives it from a tie cell. Reason: the top's sign-off of its second routed
+  layout read 388 ps of slew (limit 320) at the far end of two such constant links from
+  ``u_part2``, which have no timing arc in the partition's views. The bench, coverage and
+  mutants passed on it (both runs of ``signoff run --only design,bench`` and
+  ``--only coverage,mutants``).
 
 .. list-table::
    :header-rows: 1

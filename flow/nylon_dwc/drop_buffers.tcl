@@ -18,7 +18,8 @@ proc ::pin_point {iterm} {
 # signal pin of a north partition gets a buffer in the strip right under it, which drives the
 # pin's loads (an output) or the pin (an input). The vertical wire between them is left to the
 # router (post_cts.tcl can put it on a wide rule, which is off by default).
-# The buffer and its link are kept from the resizer from here on. Left free until global routing,
+# The link is kept from the resizer from here on, so that the buffer stays and may only be
+# sized (the leg buffers take its other net). Left free until global routing,
 # a repair replaced u_part2's tok_valid drop buffer in a third placement, and buffered the link
 # into the column at the height of the pin, so that it ran from the strip to the column and back
 # under the partition (-161 ps after the tree, against +156 ps in the placement before).
@@ -48,11 +49,6 @@ foreach part [list [$block findInst u_part2] [$block findInst u_part3]] {
     set link [$term getNet]
     if {[llength [$link getITerms]] != 2} {
       utl::error FLW 982 "Link of [$part getName]/$pin_name has [llength [$link getITerms]] pins, not 2."
-    }
-    foreach other [$link getITerms] {
-      if {[$other getInst] ne $part} {
-        [$other getInst] setDoNotTouch 1
-      }
     }
     $link setDoNotTouch 1
     incr drop_buffers
