@@ -106,11 +106,6 @@ reason = "the flop that records an address phase taken while the AHB domain is i
 
 [[crossing]]
 scheme = "static"
-from = ["u_part*.res_data[7]", "u_part*.res_data[15]", "u_part*.res_data[23]", "u_part*.res_data[31]"]
-reason = "bit 7 of every lane's result is always 0, since a requantized result lies in 0 to 127, so the partition's view has no timing arc for it"
-
-[[crossing]]
-scheme = "static"
 from = ["scan_in"]
 to = ["u_part*.scan_in"]
 modes = ["func"]
