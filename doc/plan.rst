@@ -412,7 +412,9 @@ Both streams enter on the west edge and AHB on the south edge.
 The channels hold no cells: rows stop 4 um from every macro, which leaves none in a 7.83 um
 channel. The token bus stage and every partition's packing registers stand in small regions at
 the top of the strip, under the partition column that they serve, and the north partitions'
-links cross the south partitions on M7.
+links cross the south partitions on M7. The counts of written pairs stay free: they count the
+column's writes, and their one reader, the read sequencer's block-ready compare, lies in the
+column.
 
 No buffer can stand over a partition, so two kinds of buffer are placed by script after global
 placement, before the resizer sees the nets. Every signal pin of a north partition gets one in

@@ -57,6 +57,11 @@ set bus_x [expr {$array_x + ($part_width + $pitch_x) / 2}]
 # Packing registers, in the strip under each column's result pins
 # The south partition's are centred on its pins, and the north one's lie beside them, away from
 # the token bus stage, since the north partition's results come down over the south one on M7.
+# The written-pair counts stay out: they count the column's writes, and their one reader is the
+# read sequencer's block-ready compare in the column. In the strip they put up to 300 um of wire
+# into the loop from u_skew.block through that compare back to the block count's enable, both of
+# whose ends lie in the column (the top's worst setup path in sign-off of the third routed
+# layout, -65.0 ps).
 foreach index {0 1 2 3} {
   set inst [$block findInst u_part[expr {$index % 2}]]
   set xs {}
@@ -68,7 +73,7 @@ foreach index {0 1 2 3} {
   }
   set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 + ($index / 2) * ($index % 2 ? 35 : -35)}]
   set prefixes {}
-  foreach array {even_pixel pair pair_index pairs_written pixels pair_valid res_ready} {
+  foreach array {even_pixel pair pair_index pixels pair_valid res_ready} {
     lappend prefixes "u_skew.$array\[$index\]"
   }
   ::make_region $block result_$index [list [expr {$centre - 15}] [lindex $band 0] [expr {$centre + 15}] [lindex $band 1]] \
