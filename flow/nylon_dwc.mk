@@ -5,9 +5,11 @@ NYLON_DWC_VARIANT ?= base
 NYLON_DWC_RESULTS = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/$(NYLON_DWC_VARIANT)
 FLOW_HOME ?= /opt/orfs/flow
 
-# Threads, and the processors they are pinned to, apart from the partition's
-NYLON_DWC_THREADS ?= 8
-NYLON_DWC_CPUS ?= 7-14
+# Threads, and the processors they are pinned to. make signoff runs the top's steps after the
+# partition's, so the top takes 14 of the machine's 15 processors. Its results repeat exactly only
+# at the same count.
+NYLON_DWC_THREADS ?= 14
+NYLON_DWC_CPUS ?= 0-13
 
 # The platform sets DONT_USE_CELLS with '=', so ours must come from the command line. DFFHQx4 has
 # no scan twin, and SDFH stays usable so that the resizer can size the scan flops.
