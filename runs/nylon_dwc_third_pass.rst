@@ -78,3 +78,40 @@ partition's placement put bits 1 to 6 of every count beside ``u_skew.block``, at
 write. Views written from a placed partition have no clock tree, so its timing after the tree
 (-1.86 ns, with the partitions' drivers balanced to no internal latency) is no result, and the
 trial was stopped in its repair.
+
+Fourth layout
+-------------
+
+The machine that held the build was replaced, so ``make signoff-dwc_part`` ran again from the
+committed files (commit 58f54ec, eight threads). It gave the same partition as before: setup
++9.105 ps at SS and hold +6.899 ps at FF in sign-off, and::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dwc_part: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+
+The top then ran at fourteen threads on the partition's new views, with the written-pair counts
+free. Its repair after the tree ended far short::
+
+    [INFO RSZ-0094] Found 340 endpoints with setup violations.
+        final |       0 |     217 |       12 |      5 |    52 |    +0.0% | -340.393 |    -2064.0 |   -92490.0 |    299 | u_parser.spare_tok_data\[71\]$_DFFE_PP_/D
+
+and the run was stopped in its global route. The counts had gone where they were meant to, beside
+``u_skew.block`` at about (17, 182) to (16, 195) um. The worst path (-413 ps in a scratch timing
+session on the tree's database) ran from ``u_part3``'s ``tok_ready`` to its drop buffer at
+(288, 10), west along the strip to the corner, up the column to an AO22 at (20, 181), down the
+column again and east along the strip to the token bus registers at (199, 9)::
+
+    u_part3/tok_ready                                               812.4  (202.6 182.8)
+    drop_buffer_3997759/Y                                           931.9  (288.4 10.5)
+    leg_buffer_1337895/Y                                           1110.3  (38.7 18.6)
+    _17521_/B2                                                     1183.0  (20.4 181.4)
+    _17521_/Y                                                      1248.8  (20.4 181.4)
+    leg_buffer_917853/Y                                            1399.7  (40.7 19.2)
+    u_parser.spare_tok_data[113]$_DFFE_PP_/D                       1705.3  (183.0 11.1)
+
+Every other pin of that AO22 lay at y = 83 um or below, or in the strip. Global placement had
+put it in the row channel under the north partitions, near their ``tok_ready`` pins, and
+``channel_cells.tcl`` had moved it straight left to the column at the channel's height. The
+script now moves each channel cell to the mean of its nets, with a north partition's pin counted
+at its drop buffer in the strip, taken to the nearer leg of the L. The run was taken up again from
+global placement.
