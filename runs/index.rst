@@ -262,3 +262,30 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - 0
      - 3,035 um2
+   * - dwc_part, from a clean checkout with the scan-output drivers, whole sign-off run (``nylon_dwc_third_pass``)
+     - ddda5d9
+     - GDS, SIGNOFF PASS
+     - +9.1 ps (sign-off)
+     - 0
+     - +6.9 ps
+     - 0
+     - 0
+     - not read
+   * - nylon_dwc, third layout after its closing ECO, whole sign-off run (``nylon_dwc_third_pass``)
+     - ddda5d9
+     - GDS, SIGNOFF FAIL
+     - -65.0 ps (sign-off)
+     - not read
+     - +1.9 ps
+     - not read
+     - 0
+     - not read
+   * - nylon_dwc, fourth layout, channel cells moved straight left (``nylon_dwc_third_pass``)
+     - ddda5d9
+     - clock tree, stopped in global route
+     - -340.4 ps (after the tree)
+     - -92.5 ns
+     - not read
+     - not run
+     - not run
+     - not read
