@@ -111,7 +111,7 @@ NYLON_DWC_ECO_RUN = $(NYLON_DWC_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.t
 	ECO_SOURCE=$(NYLON_DWC_BASE) ECO_SPEF=$(NYLON_DWC_ECO_SPEF) \
 	ECO_ROUTE_LAYERS_TCL=$(abspath flow/nylon_dwc/fastroute.tcl) \
 	ECO_PRE_REPAIR_TCL=$(abspath flow/nylon_dwc/eco_pre_repair.tcl) \
-	ECO_PRE_PLACE_TCL=$(abspath flow/nylon_dwc/pre_detail_place.tcl) ECO_PADDING_SITES=0 \
+	ECO_PRE_PLACE_TCL=$(abspath flow/nylon_dwc/pre_detail_place.tcl) ECO_PADDING_SITES=0 ECO_HOLD_MARGIN=15 \
 	ECO_PRE_DETAIL_ROUTE_TCL=$(abspath flow/nylon_dwc/pre_detail_route.tcl)
 
 nylon_dwc-eco-stages:

@@ -115,3 +115,75 @@ put it in the row channel under the north partitions, near their ``tok_ready`` p
 script now moves each channel cell to the mean of its nets, with a north partition's pin counted
 at its drop buffer in the strip, taken to the nearer leg of the L. The run was taken up again from
 global placement.
+
+Fourth layout, routed
+---------------------
+
+Taken up from global placement with the channel cells placed by their nets (commit 1a8b7c1),
+fourteen threads. A scratch timing session on the placed database, with ideal clocks, read
+-1.27 ps of setup on one endpoint (register file 1's write data from ``u_skew.phase``). The tree's
+repair met setup with its margin and inserted 1,535 hold buffers; their legalization moved a
+cell 84.4 um, and the stage ended at -34.4 ps. Global routing ended with no overflow, and its
+repair met both margins but one::
+
+    Total          4763992        666718           13.99%             0 /  0 /  0
+        final |       0 |      33 |        0 |      0 |     1 |    +0.0% |   20.310 |    -1745.2 |        0.0 |      0 | u_parser.spare_tok_data\[71\]$_DFFE_PP_/D
+        final |       0 |       0 |            0 |    +0.0% |  11.466 |   0.000 | u_parser.spare_tok_data[70]$_DFFE_PP_/SI
+
+Detailed routing took 77 minutes. One worker held each of its last five iterations for about
+twelve minutes, from 62 violations down to none (384,452 um of wire, 250,365 vias). Stage times:
+global placement 5 min 22 s, tree 18 min 32 s, global route 8 min 25 s.
+
+Sign-off's parasitics of this layout (``signoff run --only parasitics``) read, in a scratch
+timing session, setup -19.95 ps at SS on 25 endpoints (-147 ps in all; the parser's spare data
+registers and register file 1's write data) and hold +1.84 ps. The clock pins with the most slew
+at SS were::
+
+    175.6 ps  u_store.u_store0.u_macro/clk     leaf clkbuf_leaf_2_clk_core_column at (18.1, 181.2), pin at (26.0, 108.7)
+    165.3 ps  u_part3/clk_core                 wire8310 (BUFx16f) at (222.9, 20.8), 160 um of M7
+     83.4 ps  u_encoder.blocks_left[3] CLK     leaf clkbuf_leaf_2_clk_core_column
+     76.9 ps  u_ctrl.store_write CLK           leaf clkbuf_leaf_142_clk_core_column at (20.9, 24.6), register at (18.7, 105.6)
+     62.2 ps  u_parser.rows_left[2][0] CLK     leaf clkbuf_leaf_79_clk_core_strip at (232.7, 9.7), register at (160.3, 10.5)
+
+The store's clock pin had been hung on a leaf 80 um away, which loaded that leaf's registers, and
+the legalization after the tree's hold repair had moved registers up to 84 um from their leaves.
+``flow/nylon_dwc/clock_sinks.tcl``, run in the top's ECO ahead of its repair, gives the sinks of
+each such leaf that lie over 40 um from it a BUFx12f of their own at their mean position. On this
+layout it added three.
+
+Closing ECO of the fourth layout
+--------------------------------
+
+``make nylon_dwc-eco-stages`` (fourteen threads) read sign-off's parasitics of the routed layout,
+added the three far-sink buffers, 11 slew buffers, and resized 3 cells for setup::
+
+    0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -19.946 |    -1763.5 |     -136.8 |     25 | u_parser.spare_dest\[1\]$_DFFE_PP_/D
+    final |       0 |       3 |        0 |      0 |     4 |    +0.0% |    8.163 |    -1735.3 |        0.0 |      0 | u_skew.u_skew1.u_macro/wdata_in[57]
+    worst slack min 7.30
+
+It routed 27 nets again (the router's full first pass, then four iterations to no violation),
+and wrote the report and GDS. ``signoff run --only parasitics,slack,clocks,electrical`` on it::
+
+    PASS  electrical   13 of 13 items passed, 90 s
+    FAIL  slack        37 of 40 items passed, 90 s
+            fail hold/func/FF: -0.004562 ns (at least 0), u_skew.pixels[1][5]$_SDFFCE_PN0P_/QN to u_skew.pixels[1][3]$_SDFFCE_PN0P_/SI; 1 of 7188 endpoints miss, by 0.004562 ns in all
+            fail hold/shift/FF: -0.004562 ns (at least 0), u_skew.pixels[1][5]$_SDFFCE_PN0P_/QN to u_skew.pixels[1][3]$_SDFFCE_PN0P_/SI; 1 of 7208 endpoints miss, by 0.004562 ns in all
+            fail pending/setup/func/SS: nothing fails under the pending row nylon_dwc:slack:setup/func/SS: remove the row
+    FAIL  clocks       16 of 17 items passed, 421 s
+            fail pending/slew/*/TT: nothing fails under the pending row nylon_dwc:clocks:slew/*/TT: remove the row
+    figures: period_ns=0.84175 setup_slack_ns=0.004901 hold_slack_ns=-0.004562
+
+Setup (+4.9 ps) and clock slew now pass, and the pending rows of the third layout were removed.
+The one hold miss is new: the ECO's own timing, with no extracted parasitics on the new clock
+buffers' nets, read +7.3 ps of hold where sign-off read -4.6 ps, so its hold repair (only under
+5 ps) did not run. ``eco.tcl`` now takes the hold margin from ``ECO_HOLD_MARGIN``, which the top
+sets to 15 ps.
+
+A second ECO with that margin (variant ``ecoh``, eight threads, beside the sign-off run) inserted
+144 hold buffers and routed 168 nets again. Its detailed route was still at 1,342 violations
+after 40 minutes and was stopped unfinished, so the margin has not been judged on a layout.
+
+Project checks on the fourth layout after its ECO (``make -k check-scan check-xprop check-slvt
+check-latency``): scan shift through all twenty chains (4,264 flops in the partition, 20,249 in
+the top with its copies), the four-state reset run at both levels, the SLVT share (4.4% top, 2.7%
+partition, 2.9% in all) and the worst latency (11 cycles against 12) pass.

@@ -55,11 +55,17 @@ if {[info exists ::env(ECO_PRE_REPAIR_TCL)]} {
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer"
 
-# Hold is repaired only if the fast corner falls under 5 ps. Sign-off read +6.9 ps, and a 10 ps
-# margin here would add buffers that fix nothing sign-off sees.
+# Hold is repaired only if the fast corner falls under ECO_HOLD_MARGIN (5 ps unless set). On the
+# partition sign-off read +6.9 ps, and a 10 ps margin there would add buffers that fix nothing
+# sign-off sees. On the top, the new clock buffers' nets have no extracted parasitics here: the
+# ECO read +7.3 ps where sign-off then read -4.6 ps, so the top sets 15.
+set hold_margin 5
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 report_worst_slack -min -digits 2
-if {[worst_slack -min] < 5} {
-  repair_timing -hold -hold_margin 5
+if {[worst_slack -min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
 }
 
 # New and resized cells
