@@ -289,3 +289,12 @@ the tool's lines, the diagnosis and the fix.
      - not run
      - not run
      - not read
+   * - nylon_dwc, fourth layout after its closing ECO, whole sign-off run (``nylon_dwc_third_pass``)
+     - ddda5d9
+     - GDS, SIGNOFF OPEN
+     - +4.9 ps (sign-off)
+     - 0
+     - -4.6 ps
+     - 0
+     - 0
+     - 2,969 um2

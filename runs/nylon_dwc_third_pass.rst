@@ -187,3 +187,27 @@ Project checks on the fourth layout after its ECO (``make -k check-scan check-xp
 check-latency``): scan shift through all twenty chains (4,264 flops in the partition, 20,249 in
 the top with its copies), the four-state reset run at both levels, the SLVT share (4.4% top, 2.7%
 partition, 2.9% in all) and the worst latency (11 cycles against 12) pass.
+
+Sign-off of the fourth layout
+-----------------------------
+
+``signoff run signoff/nylon_dwc.toml -j 7 --record`` ran whole on the layout after its closing ECO,
+with ``signoff/pending`` holding the hold miss (53 minutes, DRC over 245 windows most of it)::
+
+    PASS  drc          3 of 3 items passed, 3144 s
+    figures: ... synth_cells=16303 die_area_um2=1.1798e+05 core_area_um2=1.165e+05 cell_area_um2=2968.8 wire_length_um=3.8455e+05 power_mw=167.76 period_ns=0.84175 setup_slack_ns=0.004901 hold_slack_ns=-0.004562 ...
+    SIGNOFF OPEN nylon_dwc (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, faults, record
+
+Clock slew read 44.8 ps at TT (limit 60), port skew 41.4 ps at FF (limit 42.1), slew 292.8 ps at
+FF (limit 320), and the top level's static IR 0.94% on each rail. The record was not applicable
+to a run that does not pass, so ``runs/signoff.csv`` was not rewritten.
+
+``make -k check-ir check-flat check-power``: the summed IR passes (1.38% VDD, 1.40% VSS at 1.25
+times the workload's power, against 3%). Flat timing fails::
+
+    setup: WNS -7.9 ps, TNS -17.6 ps          (func, SS; 2 of the top's endpoints, 2 in u_part3 at -1.6 ps)
+    hold: WNS -4.6 ps, TNS -4.6 ps            (func and shift, FF; the endpoint that sign-off fails)
+    FLAT PASS: mode shift, corner SS
+
+with the top's registers at 528.9 ps mean (91.6 ps skew) and the partitions' at 545.8 to
+578.1 ps (75.7 ps skew each) at SS.

@@ -7,53 +7,57 @@ out in the same format. Coefficients and registers are loaded over 32-bit AHB-Li
 in ASAP7 with OpenROAD-flow-scripts at 1.188 GHz as one top, `nylon_dwc`, holding four copies of
 one hardened partition, `dwc_part`, with 24 SRAM macros in all.
 
-![nylon_dwc routed, second layout](runs/nylon_dwc_route.png)
+![nylon_dwc routed](runs/nylon_dwc_route.png)
 
-The picture is the top's second routed layout; the third's was lost with the machine that held it.
+The picture is the top's fourth routed layout after its closing ECO.
 
 ## Targets and results
 
 The RTL is frozen at commit 80a7892, with one change since (ddda5d9, `doc/plan.rst`, "RTL
 freeze"). The partition's figures come from its whole sign-off run after `make signoff-dwc_part`
-rebuilt it from the committed files at commit 58f54ec (`runs/nylon_dwc_third_pass.rst`, "Fourth
-layout"), which repeated the earlier run's figures exactly. The top's sign-off figures come from
-its third routed layout after its closing ECO (flow at commit 203f91d, eight threads,
-`runs/nylon_dwc_third_pass.rst`, "Third layout"). That layout's `--record` run and the project's
-own checks on it did not finish before the machine that held it was replaced, so the rows marked
-"second layout" come from the top's second routed layout (flow at commit 8d127d8,
-`runs/nylon_dwc_closure.rst`). `signoff` is the project's sign-off command.
+rebuilt it from the committed files at commit 58f54ec, which repeated the earlier run's figures
+exactly. The top's come from its whole sign-off run on its fourth routed layout after its closing
+ECO (flow at commit b3f54e1, fourteen threads) and the project's own checks on it
+(`runs/nylon_dwc_third_pass.rst`), unless a row says otherwise. Commit 5a9caaf then set a 15 ps
+hold margin in the top's ECO, which has not been run to a layout. `signoff` is the project's
+sign-off command.
 
 | Target (SS 0.63 V 100 C, hold also at FF) | Limit | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, figures recorded) | `signoff run signoff/dwc_part.toml` |
 | Partition setup, hold | 841.75 ps, 25 ps / 8 ps uncertainty, 5% OCV | +9.1 ps, +6.9 ps (FF) | partition sign-off |
-| Top setup, func | 841.75 ps | -65.0 ps on 27 endpoints, worst `u_skew.block[2]` to `u_skew.block[5]` | top sign-off, third layout |
-| Top hold, func | 8 ps uncertainty | +1.9 ps (FF) | top sign-off, third layout |
-| Top slew, static IR of the top level | 320 ps (SS); 1.2% per rail | pass; pass | top sign-off, third layout |
-| Clock slew at flops | at most 60 ps (TT) | partition pass; top 95.7 ps on 8 pins, worst `u_parser.blocks_left[2][0]` | top sign-off, third layout |
-| Flat timing, both levels | met in both modes at SS and FF | second layout: func setup -67.0 ps (SS), hold -3.4 ps (FF); shift setup pass, hold -3.4 ps (FF); not run on the third | `make check-flat` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, slack open | `signoff run signoff/nylon_dwc.toml` |
+| Top setup, func | 841.75 ps | +4.9 ps (TT +115.4, FF +159.6) | top sign-off |
+| Top hold, func and shift | 8 ps uncertainty | **-4.6 ps (FF) on 1 endpoint**, the scan input of `u_skew.pixels[1][3]`; SS +8.9, TT +1.2 | top sign-off |
+| Shift mode (100 MHz), top setup | met | +296.0 ps | top sign-off |
+| Top slew | 320 ps | pass, worst 292.8 ps (FF) | top sign-off |
+| Clock slew at flops, port skew | at most 60 ps (TT); 42.1 ps | partition pass; top 44.8 ps, port skew 41.4 ps (FF), pass | sign-off clocks |
+| Static IR of the top level, workload power | 1.2% per rail | 0.94% VDD, 0.94% VSS | top sign-off |
+| Static IR, 1.25 x peak power, per rail, levels summed | 3% | 1.38% VDD, 1.40% VSS (partition 0.17% and 0.18%, top 0.94% and 0.94% at the workload's power), pass | `make check-ir` |
+| Flat timing, both levels | met in both modes at SS and FF | **func setup -7.9 ps (SS)** on 2 of the top's endpoints and -1.6 ps on 2 in `u_part3`; **hold -4.6 ps (FF)** on the endpoint above, both modes; shift setup +296.0 ps, pass | `make check-flat` |
+| Clock insertion delay and skew (SS, flat) | | top 528.9 ps mean, 91.6 ps skew; partitions 545.8 to 578.1 ps mean, 75.7 ps skew each | `make check-flat` |
 | Sparse throughput | at least 0.98 pixel per cycle | 0.9965 | bench `+test=sparse` |
 | Dense throughput (peak workload) | at most 3.06 cycles per pixel | 2.6685 | bench `+test=workload` |
 | Peak workload length | under 50,000 cycles | 37,426 | bench `+test=workload` |
 | Latency, window of at most three taps | at most 12 cycles | 11 worst | `make check-latency` |
-| Static IR, 1.25 x peak power, per rail | 3% (1.2% per level) | second layout: 1.81% VDD, 1.72% VSS; not run on the third | `make check-ir` |
-| SLVT share | at most 35% of cells | second layout: 2.7% partition, 8.6% top, 3.4% in all | `make check-slvt` |
+| SLVT share | at most 35% of cells | 2.7% partition, 4.4% top, 2.9% in all | `make check-slvt` |
 | Partition aspect, utilization | 1:1.4, 56% | 1:1 (147.69 um square core), 56.0% placed, 57.8% final | floorplan check, sign-off |
-| Top outline | 2x2 array, channels at most 8 um | 353.54 x 333.72 um, channels 7.83 um | top sign-off |
+| Top outline, utilization | 2x2 array, channels at most 8 um | 353.54 x 333.72 um, channels 7.83 um, 83% with the macros | top sign-off, flow report |
 | Partition cells | planned 39,000, limit 50,000 | 39,017 after synthesis, 42,598 placed | sign-off |
-| Top's own cells | limit 24,000 | 16,303 after synthesis (third layout) | top sign-off |
-| DRC, LVS, routing | clean | partition: 0 violations, LVS pass; top (third layout): DRC, LVS and routing pass | sign-off |
-| Full scan | every flop | second layout: 20 chains shifted through | `make check-scan` |
-| Sparse run's power beside the peak workload's | reported | second layout: 143.6 mW against 168.4 mW; third layout's peak 167.65 mW (sign-off power) | `make check-power` |
+| Top's own cells | limit 24,000 | 16,303 after synthesis, 22,004 in the final netlist | sign-off, `make check-slvt` |
+| DRC, LVS, routing | clean | both levels: DRC, LVS and routing pass | sign-off |
+| Full scan | every flop | 20 chains shifted through (4,264 flops in the partition, 20,249 in the top with its copies) | `make check-scan` |
+| Power at the peak workload | reported | 167.76 mW (top with its copies) | top sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.4% and 99.0%; 93.3% and 100% | `signoff --only coverage,mutants` |
 
 ## Status
 
 `dwc_part` is **signed off** (SIGNOFF PASS), rebuilt from a clean build folder by `make
-signoff-dwc_part`. `nylon_dwc` is **not signed off**: the first whole run on its third routed
-layout failed with 24 checks passed, on setup, clock slew, one stale crossing entry and the
-record. Its setup and clock slew misses stand in `signoff/pending` with their figures; the stale
-entry was removed.
+signoff-dwc_part`. `nylon_dwc` is **not signed off**: its whole run on the fourth routed layout
+gives SIGNOFF OPEN with 29 checks passed (the partition's run among them, as the levels check)
+and only slack open, on one hold miss of 4.6 ps. The miss stands in `signoff/pending` with its
+figure. The top's sign-off figures were not written to `runs/signoff.csv`: `--record` records only
+a run that passes, and the file holds the partition's figures and the top's from an earlier run.
 
 Closed:
 
@@ -66,10 +70,14 @@ Closed:
 * The partition from synthesis to GDS, its closing ECO on the routed database (BUFx12f drivers on
   its result, token-ready and scan outputs), its views written one corner a session without port
   drivers, and a whole sign-off run with SIGNOFF PASS.
-* The top from synthesis to GDS on the partition's views, with its closing ECO on the routed
-  database. On its third layout, slew, hold and the top level's static IR pass in sign-off, as do
-  equivalence, RTL comparison, DRC, LVS, grid, routing, constraints, exceptions, port buffers,
-  gate-level simulation, power, structure and levels.
+* The top from synthesis to GDS on the partition's views, and its closing ECO on the routed
+  database, which gives far clock sinks buffers of their own. In its whole sign-off run setup,
+  slew, clock slew, port skew, the top level's static IR, equivalence, RTL comparison, crossings,
+  DRC, LVS, grid, routing, constraints, exceptions, port buffers, gate-level simulation, power,
+  structure and levels pass.
+* The project's own checks on the final netlists: scan shift through all twenty chains, the
+  four-state reset run at both levels, the SLVT share, the worst latency and the summed static IR
+  (1.38% and 1.40% against 3%) pass.
 * The bump map (`scripts/bump_map.tcl`, committed as `signoff/nylon_dwc_bumps.csv` and used as
   the IR sources).
 * CI (`make ci`): lock, design, bench, mutants and coverage; the partition through placement with
@@ -77,17 +85,16 @@ Closed:
 
 Open (`runs/nylon_dwc_third_pass.rst` gives the causes and what was tried):
 
-* Top setup: -65.0 ps on 27 endpoints on the third layout, through the skew buffer's block-ready
-  compare, whose written-pair counts the strip regions held 300 um from the rest of the loop. They
-  are now free. A fourth layout with that change and with channel cells placed by their nets
-  (commit 1a8b7c1) read +20.3 ps of setup and +11.5 ps of hold after its repair at global route;
-  its detailed route and sign-off are not in these figures.
-* Top clock slew: 95.7 ps at TT on 8 clock pins (limit 60) on the third layout. Its cause was not
-  read: the layout was lost with the machine before it was.
-* Flat timing, the summed static IR, scan shift, the SLVT share and the sparse run's power have
-  not been run on the third layout; the figures above are the second layout's, where flat timing
-  failed.
-* `signoff/pending`'s `flat_timing` row still gives the second layout's figures.
+* Top hold: -4.6 ps at FF on one endpoint, `u_skew.pixels[1][5]` to the scan input of
+  `u_skew.pixels[1][3]`, in both modes. The ECO's own timing read +7.3 ps there, since the nets of
+  the clock buffers it had just added had no extracted parasitics, and it repairs hold only under
+  its margin. The margin is now 15 ps at the top (`ECO_HOLD_MARGIN`); a run with it inserted 144
+  hold buffers but was stopped in its detailed route, so it is not judged.
+* Flat timing (`make check-flat`): setup -7.9 ps at SS on two of the top's endpoints
+  (`u_parser.spare_dest[1]`, +4.9 ps in the top's own sign-off) and -1.6 ps on two inside
+  `u_part3` (+9.1 ps in the partition's own sign-off; the cause was not read); hold -4.6 ps at FF
+  on the endpoint above.
+* CI was not run again after these flow changes; its last run passed at an earlier commit.
 
 ## Using the repository
 
