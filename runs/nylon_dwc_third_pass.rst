@@ -211,3 +211,13 @@ times the workload's power, against 3%). Flat timing fails::
 
 with the top's registers at 528.9 ps mean (91.6 ps skew) and the partitions' at 545.8 to
 578.1 ps (75.7 ps skew each) at SS.
+
+``make check-power``: the sparse run draws 143.0 mW against the peak workload's 167.76 mW (one
+partition copy 27.56 against 33.60 mW, the top's logic 32.76 against 33.36 mW), and its summed
+drop is 1.45% VDD and 1.35% VSS at 1.25 times its power, within 3%.
+
+Not done
+--------
+
+The top's ECO with the 15 ps hold margin (commit 5a9caaf) was not taken to a routed layout, and
+CI was not run again after the flow changes of this pass.

@@ -47,7 +47,7 @@ sign-off command.
 | Top's own cells | limit 24,000 | 16,303 after synthesis, 22,004 in the final netlist | sign-off, `make check-slvt` |
 | DRC, LVS, routing | clean | both levels: DRC, LVS and routing pass | sign-off |
 | Full scan | every flop | 20 chains shifted through (4,264 flops in the partition, 20,249 in the top with its copies) | `make check-scan` |
-| Power at the peak workload | reported | 167.76 mW (top with its copies) | top sign-off |
+| Sparse run's power beside the peak workload's | reported | 143.0 mW against 167.76 mW (partition 27.56 against 33.60 mW, top logic 32.76 against 33.36 mW); its summed IR 1.45% VDD, 1.35% VSS at 1.25 times, pass | `make check-power` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.4% and 99.0%; 93.3% and 100% | `signoff --only coverage,mutants` |
 
 ## Status
@@ -76,8 +76,8 @@ Closed:
   DRC, LVS, grid, routing, constraints, exceptions, port buffers, gate-level simulation, power,
   structure and levels pass.
 * The project's own checks on the final netlists: scan shift through all twenty chains, the
-  four-state reset run at both levels, the SLVT share, the worst latency and the summed static IR
-  (1.38% and 1.40% against 3%) pass.
+  four-state reset run at both levels, the SLVT share, the worst latency, the summed static IR
+  (1.38% and 1.40% against 3%) and the sparse run's power beside the peak workload's pass.
 * The bump map (`scripts/bump_map.tcl`, committed as `signoff/nylon_dwc_bumps.csv` and used as
   the IR sources).
 * CI (`make ci`): lock, design, bench, mutants and coverage; the partition through placement with
