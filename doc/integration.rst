@@ -33,7 +33,8 @@ sign-off runs of both levels:
      - The bump map (also committed as ``signoff/nylon_dwc_bumps.csv``, with its IR sources in
        ``signoff/nylon_dwc_bumps.toml``): one row per bump with its net, centre and pad size.
 
-The layouts are those after each level's closing ECO (variant ``eco``). The peak workload's IR
+The layouts are those after each level's closing ECO: variant ``eco`` of the partition, and
+variant ``eco2`` of the top, whose ECO runs a second round on the first one's layout. The peak workload's IR
 result is the ``ir`` check of each level's sign-off run (``build/signoff/NAME/ir/``), summed by
 ``make check-ir``. The top's own abstract and timing models are not written, since the block is
 integrated as its GDS.

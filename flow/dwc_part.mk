@@ -34,6 +34,7 @@ DWC_PART_INPUTS = \
 	4_1_cts.odb:flow/common/post_cts.tcl
 
 define dwc_part_restart
+	@python3 $(DWC_PART_ROOT)/scripts/source_dates.py $(DWC_PART_ROOT)/build/source_dates.txt
 	@for entry in $(DWC_PART_INPUTS); do \
 	  result=$(DWC_PART_RESULTS)/$${entry%%:*}; input=$(DWC_PART_ROOT)/$${entry#*:}; \
 	  if [ -f $$result ] && [ $$input -nt $$result ]; then echo "$$input changed: rerun from $$(basename $$result)"; rm -f $$result; fi; \

@@ -54,6 +54,7 @@ NYLON_DWC_INPUTS = \
 	6_report.log:flow/nylon_dwc/supply_rc.tcl
 
 define nylon_dwc_restart
+	@python3 $(NYLON_DWC_ROOT)/scripts/source_dates.py $(NYLON_DWC_ROOT)/build/source_dates.txt
 	@for entry in $(NYLON_DWC_INPUTS); do \
 	  result=$(NYLON_DWC_RESULTS)/$${entry%%:*}; input=$(NYLON_DWC_ROOT)/$${entry#*:}; \
 	  if [ -f $$result ] && [ $$input -nt $$result ]; then echo "$$input changed: rerun from $$(basename $$result)"; rm -f $$result; fi; \

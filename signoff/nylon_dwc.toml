@@ -5,8 +5,8 @@ patience = 6
 [vars]
 # the partition's views: the routed partition after its ECO; CI points this at the placed one
 part = "build/dwc_part/results/asap7/dwc_part/eco"
-# the layout after the closing ECO on the routed one (variant base)
-variant = "eco"
+# the layout after the second round of the closing ECO (variants base, eco, eco2)
+variant = "eco2"
 
 [files]
 synth = "build/nylon_dwc/results/asap7/nylon_dwc/base/1_2_yosys.v"

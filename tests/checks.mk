@@ -5,7 +5,7 @@ CHECKS_WORK ?= $(CHECKS_ROOT)/build/checks
 FLOW_HOME ?= /opt/orfs/flow
 
 PART_RESULTS ?= $(CHECKS_ROOT)/build/dwc_part/results/asap7/dwc_part/eco
-TOP_RESULTS ?= $(CHECKS_ROOT)/build/nylon_dwc/results/asap7/nylon_dwc/eco
+TOP_RESULTS ?= $(CHECKS_ROOT)/build/nylon_dwc/results/asap7/nylon_dwc/eco2
 PART_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/dwc_part
 TOP_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/nylon_dwc
 

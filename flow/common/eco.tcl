@@ -57,8 +57,8 @@ repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer"
 
 # Hold is repaired only if the fast corner falls under ECO_HOLD_MARGIN (5 ps unless set). On the
 # partition sign-off read +6.9 ps, and a 10 ps margin there would add buffers that fix nothing
-# sign-off sees. On the top, the new clock buffers' nets have no extracted parasitics here: the
-# ECO read +7.3 ps where sign-off then read -4.6 ps, so the top sets 15.
+# sign-off sees. Nets that a level's own edits add have no extracted parasitics here, so the top
+# runs a second round on this one's layout.
 set hold_margin 5
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
