@@ -12,7 +12,7 @@ include tests/checks.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT = build/signoff-ci
 
-.PHONY: views dwc_part-views dwc_part-eco dwc_part-eco-stages nylon_dwc-eco nylon_dwc-eco-stages nylon_dwc-eco2 nylon_dwc-eco2-stages help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks views
+.PHONY: views dwc_part-views dwc_part-eco dwc_part-eco-stages nylon_dwc-eco nylon_dwc-eco2 nylon_dwc-eco3 nylon_dwc-eco-round help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks views
 
 help:
 	@echo "make ci          CI: lock, design, bench, mutants and coverage; the partition through global placement with its"
@@ -97,53 +97,42 @@ dwc_part-eco-stages:
 	  { test -s $(DWC_PART_RESULTS)/eco_access_nets.txt && $(DWC_PART_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_access; }
 	$(DWC_PART_ORFS) do-6_report do-gds
 
-# ECO on the routed top, in the same way, into variant eco
-NYLON_DWC_ECO_SPEF ?= $(abspath build/nylon_dwc/eco_signoff/parasitics)
+# Closing ECO on the routed top, in rounds. Each round reads sign-off's parasitics of the layout
+# before it and writes a variant of its own: eco from base, eco2 from eco, eco3 from eco2.
+# Sign-off and the views take eco2; eco3 is a trial.
 NYLON_DWC_BASE = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/base
+NYLON_DWC_FINAL = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco2
 
 nylon_dwc-eco:
-	signoff run signoff/nylon_dwc.toml --only parasitics -D variant=base -j $(SIGNOFF_CORES) --out build/nylon_dwc/eco_signoff
-	mkdir -p $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco
-	cp $(NYLON_DWC_BASE)/1_2_yosys.v $(NYLON_DWC_BASE)/1_synth.sdc $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco/
-	$(MAKE) NYLON_DWC_VARIANT=eco nylon_dwc-eco-stages
+	$(MAKE) nylon_dwc-eco-round NYLON_DWC_VARIANT=eco NYLON_DWC_ECO_FROM=base \
+	  NYLON_DWC_ECO_EDITS=$(abspath flow/nylon_dwc/eco_pre_repair.tcl)
+
+# The far clock sinks' new buffers have no extracted wires in the first round's timing, which read
+# +7.3 ps of hold where sign-off then read -4.6 ps, so the second round repairs what is left.
+nylon_dwc-eco2:
+	$(MAKE) nylon_dwc-eco-round NYLON_DWC_VARIANT=eco2 NYLON_DWC_ECO_FROM=eco
+
+# The third moves the north partitions' clock drivers beside their pins.
+nylon_dwc-eco3:
+	$(MAKE) nylon_dwc-eco-round NYLON_DWC_VARIANT=eco3 NYLON_DWC_ECO_FROM=eco2 \
+	  NYLON_DWC_ECO_EDITS=$(abspath flow/nylon_dwc/partition_clock_drivers.tcl)
 
 NYLON_DWC_ECO_RUN = $(NYLON_DWC_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
-	ECO_SOURCE=$(NYLON_DWC_BASE) ECO_SPEF=$(NYLON_DWC_ECO_SPEF) \
+	ECO_SOURCE=$(NYLON_DWC_WORK)/results/asap7/nylon_dwc/$(NYLON_DWC_ECO_FROM) \
+	ECO_SPEF=$(abspath build/nylon_dwc/$(NYLON_DWC_VARIANT)_signoff/parasitics) \
+	$(if $(NYLON_DWC_ECO_EDITS),ECO_PRE_REPAIR_TCL=$(NYLON_DWC_ECO_EDITS)) \
 	ECO_ROUTE_LAYERS_TCL=$(abspath flow/nylon_dwc/fastroute.tcl) \
-	ECO_PRE_REPAIR_TCL=$(abspath flow/nylon_dwc/eco_pre_repair.tcl) \
 	ECO_PRE_PLACE_TCL=$(abspath flow/nylon_dwc/pre_detail_place.tcl) ECO_PADDING_SITES=0 \
 	ECO_PRE_DETAIL_ROUTE_TCL=$(abspath flow/nylon_dwc/pre_detail_route.tcl)
 
-nylon_dwc-eco-stages:
+nylon_dwc-eco-round:
+	signoff run signoff/nylon_dwc.toml --only parasitics -D variant=$(NYLON_DWC_ECO_FROM) -j $(SIGNOFF_CORES) \
+	  --out build/nylon_dwc/$(NYLON_DWC_VARIANT)_signoff
+	mkdir -p $(NYLON_DWC_RESULTS)
+	cp $(NYLON_DWC_BASE)/1_2_yosys.v $(NYLON_DWC_BASE)/1_synth.sdc $(NYLON_DWC_RESULTS)/
 	rm -f $(NYLON_DWC_RESULTS)/eco_access_nets.txt
 	$(NYLON_DWC_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco || \
 	  { test -s $(NYLON_DWC_RESULTS)/eco_access_nets.txt && $(NYLON_DWC_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_access; }
-	$(NYLON_DWC_ORFS) do-6_report do-gds
-
-# A second round on the first one's layout, into variant eco2, which sign-off and the views take.
-# The far clock sinks' new buffers have no extracted wires in the first round's timing, which read
-# +7.3 ps of hold where sign-off then read -4.6 ps, so this round reads the first one's own
-# sign-off parasitics and repairs what is left.
-NYLON_DWC_ECO1 = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco
-NYLON_DWC_ECO2_SPEF ?= $(abspath build/nylon_dwc/eco2_signoff/parasitics)
-NYLON_DWC_FINAL = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco2
-
-nylon_dwc-eco2:
-	signoff run signoff/nylon_dwc.toml --only parasitics -D variant=eco -j $(SIGNOFF_CORES) --out build/nylon_dwc/eco2_signoff
-	mkdir -p $(NYLON_DWC_FINAL)
-	cp $(NYLON_DWC_BASE)/1_2_yosys.v $(NYLON_DWC_BASE)/1_synth.sdc $(NYLON_DWC_FINAL)/
-	$(MAKE) NYLON_DWC_VARIANT=eco2 nylon_dwc-eco2-stages
-
-NYLON_DWC_ECO2_RUN = $(NYLON_DWC_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
-	ECO_SOURCE=$(NYLON_DWC_ECO1) ECO_SPEF=$(NYLON_DWC_ECO2_SPEF) \
-	ECO_ROUTE_LAYERS_TCL=$(abspath flow/nylon_dwc/fastroute.tcl) \
-	ECO_PRE_PLACE_TCL=$(abspath flow/nylon_dwc/pre_detail_place.tcl) ECO_PADDING_SITES=0 \
-	ECO_PRE_DETAIL_ROUTE_TCL=$(abspath flow/nylon_dwc/pre_detail_route.tcl)
-
-nylon_dwc-eco2-stages:
-	rm -f $(NYLON_DWC_RESULTS)/eco_access_nets.txt
-	$(NYLON_DWC_ECO2_RUN) RUN_LOG_NAME_STEM=6_0_eco || \
-	  { test -s $(NYLON_DWC_RESULTS)/eco_access_nets.txt && $(NYLON_DWC_ECO2_RUN) RUN_LOG_NAME_STEM=6_0_eco_access; }
 	$(NYLON_DWC_ORFS) do-6_report do-gds
 
 # Hand-off views of both levels, from the final layouts; a view that is not built stops it

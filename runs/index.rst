@@ -298,3 +298,12 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - 0
      - 2,969 um2
+   * - nylon_dwc, fourth layout, second round of its closing ECO, whole sign-off run (``nylon_dwc_eco_rounds``)
+     - ddda5d9
+     - GDS, SIGNOFF PASS
+     - +2.8 ps (sign-off)
+     - 0
+     - +5.4 ps
+     - 0
+     - 0
+     - 2,969 um2

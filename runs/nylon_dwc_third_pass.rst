@@ -219,5 +219,5 @@ drop is 1.45% VDD and 1.35% VSS at 1.25 times its power, within 3%.
 Not done
 --------
 
-The top's ECO with the 15 ps hold margin (commit 5a9caaf) was not taken to a routed layout, and
-CI was not run again after the flow changes of this pass.
+The top's ECO with the 15 ps hold margin (commit 5a9caaf) was not taken to a routed layout. It
+was replaced by a second round of the ECO, which closed the hold miss (``nylon_dwc_eco_rounds.rst``).

@@ -25,16 +25,16 @@ nylon_dwc,bench_dense_ideal_cycles_per_pixel,2.6654
 nylon_dwc,bench_sparse_ideal_pixels_per_cycle,1
 nylon_dwc,bench_sparse_pixels_per_cycle,0.9965
 nylon_dwc,bench_three_group_dense_cycles_per_pixel,2.3356
-nylon_dwc,cell_area_um2,2968.77
+nylon_dwc,cell_area_um2,2968.91
 nylon_dwc,core_area_um2,116503
 nylon_dwc,die_area_um2,117983
 nylon_dwc,excepted_endpoints,1256
 nylon_dwc,exceptions,17
-nylon_dwc,hold_slack_ns,-0.004562
+nylon_dwc,hold_slack_ns,0.005416
 nylon_dwc,max_delays_ns,0.84175
 nylon_dwc,period_ns,0.84175
-nylon_dwc,power_mw,167.757
-nylon_dwc,setup_slack_ns,0.004901
+nylon_dwc,power_mw,167.758
+nylon_dwc,setup_slack_ns,0.002766
 nylon_dwc,synth_cells,16303
 nylon_dwc,timed_endpoints,15263
-nylon_dwc,wire_length_um,384550
+nylon_dwc,wire_length_um,384565

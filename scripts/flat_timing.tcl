@@ -1,5 +1,5 @@
 # Flat timing of the top with every partition copy, in OpenSTA
-# Run with ::argv set to: MODE CORNER SDC TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF
+# Run with ::argv set to: MODE CORNER SDC TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF REFERENCE
 # (a SPEF given as "none" leaves wires and clocks ideal, for trials on synthesized netlists)
 
 proc fail {message} {
@@ -7,10 +7,10 @@ proc fail {message} {
   exit 1
 }
 
-if {[llength $::argv] != 7} {
-  fail "expected MODE CORNER SDC TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF, got: $::argv"
+if {[llength $::argv] != 8} {
+  fail "expected MODE CORNER SDC TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF REFERENCE, got: $::argv"
 }
-lassign $::argv mode corner sdc top_netlist top_spef part_netlist part_spef
+lassign $::argv mode corner sdc top_netlist top_spef part_netlist part_spef reference
 if {$mode ni {func shift}} {
   fail "mode $mode is neither func nor shift"
 }
@@ -95,6 +95,46 @@ if {$parasitics} {
   }
 } else {
   puts "no parasitics: ideal wires and clocks"
+}
+
+# Port budgets
+# Sign-off times the top with the partitions as blocks, which take no part in the mean clock
+# arrival that the port budgets count from. Flat, the partitions' registers would move that mean
+# by about 30 ps, so the budgets count from the register that sign-off chose at this mode and
+# corner, read from its effective SDC (REFERENCE). With "none" the mean is taken flat.
+set ::flat_references {}
+if {$reference ne "none"} {
+  if {![file isfile $reference]} {
+    fail "$reference does not exist"
+  }
+  set stream [open $reference]
+  set text [read $stream]
+  close $stream
+  set pattern {-clock \[get_clocks \{([^\}]+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]}
+  foreach {line clock pin} [regexp -all -inline -- $pattern $text] {
+    if {[dict exists $::flat_references $clock] && [dict get $::flat_references $clock] ne $pin} {
+      fail "$reference names two reference registers for $clock"
+    }
+    dict set ::flat_references $clock $pin
+  }
+  if {![dict size $::flat_references]} {
+    fail "$reference names no reference register"
+  }
+  puts "port budgets count from [join [lmap {clock pin} $::flat_references {string cat "$pin ($clock)"}] {, }]"
+
+  # The SDC sources sign-off's helper and then asks it for the reference.
+  proc flat_reference {command code result operation} {
+    if {[file tail [lindex $command end]] ne "sdc.tcl"} {
+      return
+    }
+    proc ::at_mean_arrival {clock} {
+      if {![dict exists $::flat_references $clock]} {
+        fail "sign-off's effective SDC names no reference register for $clock"
+      }
+      return [list -clock $clock -reference_pin [get_pins [dict get $::flat_references $clock]]]
+    }
+  }
+  trace add execution source leave flat_reference
 }
 
 # Constraints of the mode. Port budgets count from the built tree once parasitics are in.

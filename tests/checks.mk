@@ -46,14 +46,16 @@ check-xprop: $(CHECKS_CELLS)
 	$(CHECKS_ROOT)/tests/xprop/run.sh $(CHECKS_WORK)/xprop/dwc_part dwc_part $(CHECKS_CELLS) $(MACRO_MODELS) $(XPROP_PART)
 	$(CHECKS_ROOT)/tests/xprop/run.sh $(CHECKS_WORK)/xprop/nylon_dwc nylon_dwc $(CHECKS_CELLS) $(MACRO_MODELS) $(XPROP_TOP)
 
-# Flat timing of the top with its four partition copies, on sign-off's netlists and parasitics
-# (a SPEF folder given as none leaves wires and clocks ideal)
+# Flat timing of the top with its four partition copies, on sign-off's netlists and parasitics,
+# with the port budgets' reference registers from sign-off's effective SDC (a SPEF folder or
+# FLAT_REFERENCE given as none leaves wires and clocks ideal, or takes the mean flat)
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
 FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 FLAT_PART_NETLIST ?= $(PART_SIGNOFF)/layout/final.v
 FLAT_TOP_SPEF ?= $(TOP_SIGNOFF)/parasitics
 FLAT_PART_SPEF ?= $(PART_SIGNOFF)/parasitics
+FLAT_REFERENCE ?= $(TOP_SIGNOFF)/timing
 FLAT_SDC_func ?= $(CHECKS_ROOT)/constraints/nylon_dwc.sdc
 FLAT_SDC_shift ?= $(CHECKS_ROOT)/constraints/nylon_dwc.sdc
 FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode):$(corner):$(FLAT_SDC_$(mode))))
@@ -66,9 +68,11 @@ check-flat:
 	  top_spef=$(FLAT_TOP_SPEF)/$$corner.spef; part_spef=$(FLAT_PART_SPEF)/$$corner.spef; \
 	  [ "$(FLAT_TOP_SPEF)" = none ] && top_spef=none; \
 	  [ "$(FLAT_PART_SPEF)" = none ] && part_spef=none; \
+	  reference=$(FLAT_REFERENCE)/$$mode/$$corner/effective.sdc; \
+	  [ "$(FLAT_REFERENCE)" = none ] && reference=none; \
 	  script=$(CHECKS_WORK)/flat/$${mode}_$$corner.tcl; log=$(CHECKS_WORK)/flat/$${mode}_$$corner.log; \
-	  printf 'set argv {%s %s {%s} {%s} {%s} {%s} {%s}}\nsource {%s}\n' $$mode $$corner "$$sdc" \
-	    "$(FLAT_TOP_NETLIST)" "$$top_spef" "$(FLAT_PART_NETLIST)" "$$part_spef" \
+	  printf 'set argv {%s %s {%s} {%s} {%s} {%s} {%s} {%s}}\nsource {%s}\n' $$mode $$corner "$$sdc" \
+	    "$(FLAT_TOP_NETLIST)" "$$top_spef" "$(FLAT_PART_NETLIST)" "$$part_spef" "$$reference" \
 	    $(CHECKS_ROOT)/scripts/flat_timing.tcl > $$script; \
 	  sta -no_init -no_splash -threads 2 -exit $$script > $$log 2>&1 || failed=1; \
 	  sed -e '/^Warning/d' -e '/^Worst paths/q' $$log; \

@@ -68,17 +68,25 @@ if {[worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }
 
-# New and resized cells
+# New, resized and moved cells
 set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_insts $name] || [lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed_insts $inst
-    puts "ECO: [expr {[dict exists $before_insts $name] ? "resized" : "added"}] $name ([[$inst getMaster] getName])"
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before_insts $name]} {
+    set change added
+  } elseif {[lindex [dict get $before_insts $name] 0] ne $master} {
+    set change resized
+  } elseif {[lindex [dict get $before_insts $name] 1] ne [$inst getLocation]} {
+    set change moved
+  } else {
+    continue
   }
+  lappend changed_insts $inst
+  puts "ECO: $change $name ($master)"
 }
 
-# Only new and resized cells may move in legalization, so the routed neighbours keep their pin
+# Only new, resized and moved cells may move in legalization, so the routed neighbours keep their pin
 # access. Two sites of padding (ECO_PADDING_SITES) keep the changed cells off the neighbours' pins.
 set locked {}
 foreach inst [$block getInsts] {

@@ -9,33 +9,32 @@ one hardened partition, `dwc_part`, with 24 SRAM macros in all.
 
 ![nylon_dwc routed](runs/nylon_dwc_route.png)
 
-The picture is the top's fourth routed layout after its closing ECO.
+The picture is the top's fourth routed layout after the first round of its closing ECO.
 
 ## Targets and results
 
 The RTL is frozen at commit 80a7892, with one change since (ddda5d9, `doc/plan.rst`, "RTL
 freeze"). The partition's figures come from its whole sign-off run after `make signoff-dwc_part`
-rebuilt it from the committed files at commit 58f54ec, which repeated the earlier run's figures
-exactly. The top's come from its whole sign-off run on its fourth routed layout after its closing
-ECO (flow at commit b3f54e1, fourteen threads) and the project's own checks on it
-(`runs/nylon_dwc_third_pass.rst`), unless a row says otherwise. Commit 5a9caaf then set a 15 ps
-hold margin in the top's ECO, which has not been run to a layout. `signoff` is the project's
-sign-off command.
+rebuilt it from the committed files at commit 58f54ec. The top's come from its whole sign-off run
+on its fourth routed layout after the second round of its closing ECO (variant `eco2`, flow at
+commit 6871898, fourteen threads) and the project's own checks on it, with the flat-timing script
+that counts port budgets from sign-off's reference registers (`runs/nylon_dwc_eco_rounds.rst`),
+unless a row says otherwise. `signoff` is the project's sign-off command.
 
 | Target (SS 0.63 V 100 C, hold also at FF) | Limit | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, figures recorded) | `signoff run signoff/dwc_part.toml` |
 | Partition setup, hold | 841.75 ps, 25 ps / 8 ps uncertainty, 5% OCV | +9.1 ps, +6.9 ps (FF) | partition sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, slack open | `signoff run signoff/nylon_dwc.toml` |
-| Top setup, func | 841.75 ps | +4.9 ps (TT +115.4, FF +159.6) | top sign-off |
-| Top hold, func and shift | 8 ps uncertainty | **-4.6 ps (FF) on 1 endpoint**, the scan input of `u_skew.pixels[1][3]`; SS +8.9, TT +1.2 | top sign-off |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks, figures recorded) | `signoff run signoff/nylon_dwc.toml` |
+| Top setup, func | 841.75 ps | +2.8 ps (TT +115.6, FF +159.9) | top sign-off |
+| Top hold, func and shift | 8 ps uncertainty | +5.4 ps (FF, shift), +6.6 ps (FF, func); SS +19.6, TT +11.6 | top sign-off |
 | Shift mode (100 MHz), top setup | met | +296.0 ps | top sign-off |
 | Top slew | 320 ps | pass, worst 292.8 ps (FF) | top sign-off |
-| Clock slew at flops, port skew | at most 60 ps (TT); 42.1 ps | partition pass; top 44.8 ps, port skew 41.4 ps (FF), pass | sign-off clocks |
+| Clock slew at flops, port skew | at most 60 ps (TT); 42.1 ps | partition pass; top 44.8 ps, port skew 41.5 ps (FF), pass | sign-off clocks |
 | Static IR of the top level, workload power | 1.2% per rail | 0.94% VDD, 0.94% VSS | top sign-off |
 | Static IR, 1.25 x peak power, per rail, levels summed | 3% | 1.38% VDD, 1.40% VSS (partition 0.17% and 0.18%, top 0.94% and 0.94% at the workload's power), pass | `make check-ir` |
-| Flat timing, both levels | met in both modes at SS and FF | **func setup -7.9 ps (SS)** on 2 of the top's endpoints and -1.6 ps on 2 in `u_part3`; **hold -4.6 ps (FF)** on the endpoint above, both modes; shift setup +296.0 ps, pass | `make check-flat` |
-| Clock insertion delay and skew (SS, flat) | | top 528.9 ps mean, 91.6 ps skew; partitions 545.8 to 578.1 ps mean, 75.7 ps skew each | `make check-flat` |
+| Flat timing, both levels | met in both modes at SS and FF | **func setup -1.6 ps (SS) on 2 endpoints in `u_part3`**; the top's own paths +2.8 ps, the other copies +6.6 ps or more; hold +0.03 ps (FF, inside `u_part3`) and more; shift passes | `make check-flat` |
+| Clock insertion delay and skew (SS, flat) | | top 529.2 ps mean, 91.9 ps skew; partitions 545.8 to 578.1 ps mean, 75.7 ps skew each | `make check-flat` |
 | Sparse throughput | at least 0.98 pixel per cycle | 0.9965 | bench `+test=sparse` |
 | Dense throughput (peak workload) | at most 3.06 cycles per pixel | 2.6685 | bench `+test=workload` |
 | Peak workload length | under 50,000 cycles | 37,426 | bench `+test=workload` |
@@ -44,20 +43,18 @@ sign-off command.
 | Partition aspect, utilization | 1:1.4, 56% | 1:1 (147.69 um square core), 56.0% placed, 57.8% final | floorplan check, sign-off |
 | Top outline, utilization | 2x2 array, channels at most 8 um | 353.54 x 333.72 um, channels 7.83 um, 83% with the macros | top sign-off, flow report |
 | Partition cells | planned 39,000, limit 50,000 | 39,017 after synthesis, 42,598 placed | sign-off |
-| Top's own cells | limit 24,000 | 16,303 after synthesis, 22,004 in the final netlist | sign-off, `make check-slvt` |
+| Top's own cells | limit 24,000 | 16,303 after synthesis, 22,006 in the final netlist | sign-off, `make check-slvt` |
 | DRC, LVS, routing | clean | both levels: DRC, LVS and routing pass | sign-off |
 | Full scan | every flop | 20 chains shifted through (4,264 flops in the partition, 20,249 in the top with its copies) | `make check-scan` |
-| Sparse run's power beside the peak workload's | reported | 143.0 mW against 167.76 mW (partition 27.56 against 33.60 mW, top logic 32.76 against 33.36 mW); its summed IR 1.45% VDD, 1.35% VSS at 1.25 times, pass | `make check-power` |
+| Sparse run's power beside the peak workload's | reported | first round's layout: 143.0 mW against 167.76 mW (partition 27.56 against 33.60 mW, top logic 32.76 against 33.36 mW); its summed IR 1.45% VDD, 1.35% VSS at 1.25 times, pass | `make check-power` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.4% and 99.0%; 93.3% and 100% | `signoff --only coverage,mutants` |
 
 ## Status
 
-`dwc_part` is **signed off** (SIGNOFF PASS), rebuilt from a clean build folder by `make
-signoff-dwc_part`. `nylon_dwc` is **not signed off**: its whole run on the fourth routed layout
-gives SIGNOFF OPEN with 29 checks passed (the partition's run among them, as the levels check)
-and only slack open, on one hold miss of 4.6 ps. The miss stands in `signoff/pending` with its
-figure. The top's sign-off figures were not written to `runs/signoff.csv`: `--record` records only
-a run that passes, and the file holds the partition's figures and the top's from an earlier run.
+Both levels are **signed off**. `dwc_part` gives SIGNOFF PASS, rebuilt from a clean build folder
+by `make signoff-dwc_part`. `nylon_dwc` gives SIGNOFF PASS with 30 checks passed (the partition's
+run among them, as the levels check) on its fourth routed layout after the second round of its
+closing ECO. Both runs' figures are recorded in `runs/signoff.csv`.
 
 Closed:
 
@@ -71,30 +68,28 @@ Closed:
   its result, token-ready and scan outputs), its views written one corner a session without port
   drivers, and a whole sign-off run with SIGNOFF PASS.
 * The top from synthesis to GDS on the partition's views, and its closing ECO on the routed
-  database, which gives far clock sinks buffers of their own. In its whole sign-off run setup,
-  slew, clock slew, port skew, the top level's static IR, equivalence, RTL comparison, crossings,
-  DRC, LVS, grid, routing, constraints, exceptions, port buffers, gate-level simulation, power,
-  structure and levels pass.
+  database in two rounds: the first gives far clock sinks buffers of their own and repairs setup
+  and slew, and the second, from the first one's own sign-off parasitics, repairs the hold miss
+  that the first could not see (two buffers). A whole sign-off run with SIGNOFF PASS.
 * The project's own checks on the final netlists: scan shift through all twenty chains, the
   four-state reset run at both levels, the SLVT share, the worst latency, the summed static IR
-  (1.38% and 1.40% against 3%) and the sparse run's power beside the peak workload's pass.
+  (1.38% and 1.40% against 3%) pass, and the sparse run's power stands beside the peak workload's
+  (from the first round's layout).
 * The bump map (`scripts/bump_map.tcl`, committed as `signoff/nylon_dwc_bumps.csv` and used as
   the IR sources).
 * CI (`make ci`): lock, design, bench, mutants and coverage; the partition through placement with
-  its constraint, floorplan and scan checks; `signoff run --early` on both levels.
+  its constraint, floorplan and scan checks; `signoff run --early` on both levels. It passed in a
+  fresh clone with an empty HOME at commit 6871898 (32 minutes).
 
-Open (`runs/nylon_dwc_third_pass.rst` gives the causes and what was tried):
+Open (`runs/nylon_dwc_eco_rounds.rst` gives the cause):
 
-* Top hold: -4.6 ps at FF on one endpoint, `u_skew.pixels[1][5]` to the scan input of
-  `u_skew.pixels[1][3]`, in both modes. The ECO's own timing read +7.3 ps there, since the nets of
-  the clock buffers it had just added had no extracted parasitics, and it repairs hold only under
-  its margin. The margin is now 15 ps at the top (`ECO_HOLD_MARGIN`); a run with it inserted 144
-  hold buffers but was stopped in its detailed route, so it is not judged.
-* Flat timing (`make check-flat`): setup -7.9 ps at SS on two of the top's endpoints
-  (`u_parser.spare_dest[1]`, +4.9 ps in the top's own sign-off) and -1.6 ps on two inside
-  `u_part3` (+9.1 ps in the partition's own sign-off; the cause was not read); hold -4.6 ps at FF
-  on the endpoint above.
-* CI was not run again after these flow changes; its last run passed at an earlier commit.
+* Flat timing (`make check-flat`): setup -1.6 ps at SS on two endpoints inside `u_part3`, which
+  has +9.1 ps in the partition's own sign-off. Its clock link runs 164 um from a driver in the
+  strip to the copy's pin, and flat timing derates that wire on each of the copy's two tree
+  branches with no common-path credit. Every other region, mode and corner passes. A third ECO
+  round that moves the north partitions' clock drivers under their pins
+  (`flow/nylon_dwc/partition_clock_drivers.tcl`, variant `eco3`) is a trial, not the signed-off
+  layout.
 
 ## Using the repository
 
@@ -111,7 +106,9 @@ Icarus Verilog, KLayout and Python 3.
 | `make check-scan check-xprop check-flat check-slvt check-ir check-latency check-power` | The project's own checks (`doc/verification.rst`). |
 
 `build/` holds every result. It may be a link to a cache folder; `make` rebuilds everything in it
-from the committed files.
+from the committed files. The flow targets first date the committed sources back by content
+(`scripts/source_dates.py`), so a fresh checkout beside a kept build folder reruns only the stages
+whose inputs changed.
 
 | Folder | Contents |
 |---|---|
