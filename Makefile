@@ -12,7 +12,7 @@ include tests/checks.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT = build/signoff-ci
 
-.PHONY: views dwc_part-views dwc_part-eco dwc_part-eco-stages nylon_dwc-eco nylon_dwc-eco2 nylon_dwc-eco3 nylon_dwc-eco-round help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks views
+.PHONY: views dwc_part-views dwc_part-eco dwc_part-eco-stages nylon_dwc-eco nylon_dwc-eco2 nylon_dwc-eco-round help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks views
 
 help:
 	@echo "make ci          CI: lock, design, bench, mutants and coverage; the partition through global placement with its"
@@ -98,8 +98,8 @@ dwc_part-eco-stages:
 	$(DWC_PART_ORFS) do-6_report do-gds
 
 # Closing ECO on the routed top, in rounds. Each round reads sign-off's parasitics of the layout
-# before it and writes a variant of its own: eco from base, eco2 from eco, eco3 from eco2.
-# Sign-off and the views take eco2; eco3 is a trial.
+# before it and writes a variant of its own: eco from base, and eco2 from eco, which sign-off and
+# the views take.
 NYLON_DWC_BASE = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/base
 NYLON_DWC_FINAL = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco2
 
@@ -111,11 +111,6 @@ nylon_dwc-eco:
 # +7.3 ps of hold where sign-off then read -4.6 ps, so the second round repairs what is left.
 nylon_dwc-eco2:
 	$(MAKE) nylon_dwc-eco-round NYLON_DWC_VARIANT=eco2 NYLON_DWC_ECO_FROM=eco
-
-# The third moves the north partitions' clock drivers beside their pins.
-nylon_dwc-eco3:
-	$(MAKE) nylon_dwc-eco-round NYLON_DWC_VARIANT=eco3 NYLON_DWC_ECO_FROM=eco2 \
-	  NYLON_DWC_ECO_EDITS=$(abspath flow/nylon_dwc/partition_clock_drivers.tcl)
 
 NYLON_DWC_ECO_RUN = $(NYLON_DWC_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
 	ECO_SOURCE=$(NYLON_DWC_WORK)/results/asap7/nylon_dwc/$(NYLON_DWC_ECO_FROM) \

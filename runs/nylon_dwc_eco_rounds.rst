@@ -4,8 +4,8 @@ nylon_dwc: further rounds of the closing ECO
 The fourth routed layout after its closing ECO (``nylon_dwc_third_pass.rst``) left one hold miss
 of 4.6 ps at FF, from ``u_skew.pixels[1][5]`` to the scan input of ``u_skew.pixels[1][3]``, and
 flat timing open. This record gives the second round of the ECO, which signed the top off, the
-change to the flat-timing script's port budgets, and a third round for the flat miss inside
-``u_part3``.
+change to the flat-timing script's port budgets, and a trial third round for the flat miss
+inside ``u_part3``.
 
 Second round
 ------------
@@ -71,7 +71,9 @@ The pending rows of the hold miss were removed. The project's checks on this lay
 (``make -k check-scan check-xprop check-slvt check-ir check-latency check-power``) pass: scan
 shift through all twenty chains, the four-state reset run at both levels, the SLVT share (4.4% top,
 2.7% partition, 2.9% in all), the summed IR (1.38% VDD, 1.40% VSS against 3%) and the worst latency
-(11 cycles against 12).
+(11 cycles against 12). The sparse run draws 143.0 mW against the peak workload's 167.76 mW (the
+top's logic 32.77 against 33.36 mW), and its summed drop is 1.45% VDD and 1.35% VSS at 1.25 times
+its power.
 
 Flat timing and the port budgets
 --------------------------------
@@ -138,20 +140,24 @@ port, and the top's sign-off times the copies by their views.
 Third round (trial)
 -------------------
 
-``flow/nylon_dwc/partition_clock_drivers.tcl`` moves each partition clock driver that stands over
-20 um from its pin to the row under the pin, so that the long link comes ahead of it.
-``eco.tcl`` now counts a moved cell as changed, so that it is legalized and its nets routed
-again. ``make nylon_dwc-eco3`` (variant ``eco3``, from ``eco2``)::
+A trial script moved each partition clock driver that stood over 20 um from its pin to the row
+under the pin, so that the long link would come ahead of it, and ``eco.tcl`` now counts a moved
+cell as changed, so that it is legalized and its nets routed again. The round (variant ``eco3``,
+from ``eco2``) read::
 
     Partition clock: clkbuf_u_part2 moved 48.3 um, under u_part2/clk_core
     Partition clock: wire8310 moved 162.3 um, under u_part3/clk_core
     final |       0 |       1 |        0 |      0 |     0 |    +0.0% |    7.573 |    -1736.4 |        0.0 |      0 | u_skew.u_skew1.u_macro/wdata_in[57]
-    ECO: wires of 7 nets removed for rerouting
 
-It added one slew buffer and resized one cell for setup; the router's first pass
-left 145 violations and later iterations none. ``signoff run --only
-parasitics,slack,clocks,electrical`` on it passed slack and electrical. Its flat timing and whole
-sign-off are given below when run.
+Sign-off's slack, clocks and electrical checks passed on it (setup +8.1 ps, hold +5.1 ps), but
+flat timing still read -1.5 ps inside ``u_part3`` with the same 99.5 ps first stage. The row
+channels between the partitions have no rows, and the ECO's pre-placement hook
+(``flow/nylon_dwc/pre_detail_place.tcl``) takes any cell off the rows to the nearest row, which
+put ``wire8310`` back in the strip at (222.0, 20.8) and ``clkbuf_u_part2`` 1.6 um from where it
+stood. The trial script and its make target were removed, and the signed-off layout stays the
+second round's. The fix needs a layout change: a single clock entry buffer at the partition's
+pin, so that its two branches part inside the copy after a common stage, or rows under the north
+partitions' pins.
 
 Not done
 --------

@@ -46,7 +46,7 @@ unless a row says otherwise. `signoff` is the project's sign-off command.
 | Top's own cells | limit 24,000 | 16,303 after synthesis, 22,006 in the final netlist | sign-off, `make check-slvt` |
 | DRC, LVS, routing | clean | both levels: DRC, LVS and routing pass | sign-off |
 | Full scan | every flop | 20 chains shifted through (4,264 flops in the partition, 20,249 in the top with its copies) | `make check-scan` |
-| Sparse run's power beside the peak workload's | reported | first round's layout: 143.0 mW against 167.76 mW (partition 27.56 against 33.60 mW, top logic 32.76 against 33.36 mW); its summed IR 1.45% VDD, 1.35% VSS at 1.25 times, pass | `make check-power` |
+| Sparse run's power beside the peak workload's | reported | 143.0 mW against 167.76 mW (partition 27.56 against 33.60 mW, top logic 32.77 against 33.36 mW); its summed IR 1.45% VDD, 1.35% VSS at 1.25 times, pass | `make check-power` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.4% and 99.0%; 93.3% and 100% | `signoff --only coverage,mutants` |
 
 ## Status
@@ -73,8 +73,7 @@ Closed:
   that the first could not see (two buffers). A whole sign-off run with SIGNOFF PASS.
 * The project's own checks on the final netlists: scan shift through all twenty chains, the
   four-state reset run at both levels, the SLVT share, the worst latency, the summed static IR
-  (1.38% and 1.40% against 3%) pass, and the sparse run's power stands beside the peak workload's
-  (from the first round's layout).
+  (1.38% and 1.40% against 3%) pass, and the sparse run's power stands beside the peak workload's.
 * The bump map (`scripts/bump_map.tcl`, committed as `signoff/nylon_dwc_bumps.csv` and used as
   the IR sources).
 * CI (`make ci`): lock, design, bench, mutants and coverage; the partition through placement with
@@ -86,10 +85,10 @@ Open (`runs/nylon_dwc_eco_rounds.rst` gives the cause):
 * Flat timing (`make check-flat`): setup -1.6 ps at SS on two endpoints inside `u_part3`, which
   has +9.1 ps in the partition's own sign-off. Its clock link runs 164 um from a driver in the
   strip to the copy's pin, and flat timing derates that wire on each of the copy's two tree
-  branches with no common-path credit. Every other region, mode and corner passes. A third ECO
-  round that moves the north partitions' clock drivers under their pins
-  (`flow/nylon_dwc/partition_clock_drivers.tcl`, variant `eco3`) is a trial, not the signed-off
-  layout.
+  branches with no common-path credit. Every other region, mode and corner passes. A trial ECO
+  round that moved the driver under the pin was undone by legalization, since the row channels
+  have no rows; the fix needs a layout change (a single clock entry buffer at the partition's pin,
+  or rows under the north partitions' pins).
 
 ## Using the repository
 
