@@ -445,9 +445,14 @@ Flat timing, clock trees and IR
 
 ``make check-flat`` reads both levels' sign-off netlists and parasitics in OpenSTA, with every
 partition copy by its path, and times them flat in both modes at SS and FF with the committed SDC.
-It fails on any negative slack and prints, for each level and clock, the insertion delay (the
-rising clock arrival at the register clock pins) and its spread, which is the skew. It fails on
-a missing file, a netlist that does not link or a register with no clock arrival.
+Its port budgets count from the register that sign-off chose as the reference of each clock at
+that mode and corner, read from sign-off's effective SDC. Flat, the partitions' registers would
+otherwise join the mean clock arrival that the budgets count from, while sign-off takes the
+partitions as blocks and leaves them out of it. The check fails on any negative slack and prints,
+for each level and clock, the insertion delay (the rising clock arrival at the register clock
+pins) and its spread, which is the skew. It fails on a missing file, a netlist that does not
+link, an effective SDC that names no reference register or two for one clock, or a register
+with no clock arrival.
 
 ``make check-ir`` adds the two levels' worst static drops from their sign-off runs and scales the
 sum to 1.25 times the power of the run that gave it, against the specification's 3% per rail.

@@ -162,5 +162,6 @@ partitions' pins.
 Not done
 --------
 
-The views of the second round's layout (``make views``) were not written in this pass, and the
-layout picture is that of the first round.
+The hand-off views of the signed-off layouts were copied by ``make -o signoff-nylon_dwc views``,
+which skips the rebuild that ``views`` otherwise runs first; ``make views`` itself was not run
+whole. The picture in ``runs/nylon_dwc_route.png`` is now the second round's layout.

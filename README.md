@@ -9,7 +9,8 @@ one hardened partition, `dwc_part`, with 24 SRAM macros in all.
 
 ![nylon_dwc routed](runs/nylon_dwc_route.png)
 
-The picture is the top's fourth routed layout after the first round of its closing ECO.
+The picture is the top's fourth routed layout after the second round of its closing ECO, as signed
+off.
 
 ## Targets and results
 
