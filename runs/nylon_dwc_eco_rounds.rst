@@ -4,7 +4,7 @@ nylon_dwc: further rounds of the closing ECO
 The fourth routed layout after its closing ECO (``nylon_dwc_third_pass.rst``) left one hold miss
 of 4.6 ps at FF, from ``u_skew.pixels[1][5]`` to the scan input of ``u_skew.pixels[1][3]``, and
 flat timing open. This record gives the second round of the ECO, which signed the top off, the
-change to the flat-timing script's port budgets, and a trial third round for the flat miss
+change to the flat-timing script's port budgets, and two trial rounds for the flat miss
 inside ``u_part3``.
 
 Second round
@@ -137,8 +137,8 @@ which costs about 10 ps. ``u_part2``'s driver at the column's end of the row cha
 its pin, costs it about 2.5 ps the same way. In the partition's own sign-off the pin is an ideal
 port, and the top's sign-off times the copies by their views.
 
-Third round (trial)
--------------------
+Trial rounds
+------------
 
 A trial script moved each partition clock driver that stood over 20 um from its pin to the row
 under the pin, so that the long link would come ahead of it, and ``eco.tcl`` now counts a moved
@@ -155,9 +155,23 @@ channels between the partitions have no rows, and the ECO's pre-placement hook
 (``flow/nylon_dwc/pre_detail_place.tcl``) takes any cell off the rows to the nearest row, which
 put ``wire8310`` back in the strip at (222.0, 20.8) and ``clkbuf_u_part2`` 1.6 um from where it
 stood. The trial script and its make target were removed, and the signed-off layout stays the
-second round's. The fix needs a layout change: a single clock entry buffer at the partition's
-pin, so that its two branches part inside the copy after a common stage, or rows under the north
-partitions' pins.
+second round's.
+
+A second trial put ``u_part3``'s link (``net8308``, from ``wire8310``) on the database's
+``north_links`` rule (160 nm on M7, a fifth of the resistance), with two BUFx4f delay stages ahead
+of ``wire8310`` to keep the copy's clock arrival, in a round with no repair (variant ``eco3``), and
+a repair round after it from its own parasitics (``eco4``)::
+
+    Clock link of u_part3: 162 um, 54.1 ps routed, 16.2 ps estimated on the wide rule, 2 delay buffers of 18.0 ps
+
+Sign-off's slack, clocks and electrical checks passed on ``eco4`` (setup +7.9 ps, hold +5.3 ps),
+but the routed net, which carried the rule, read the same 40.5 fF and the same 100.0 ps first
+stage in flat timing, so the two delay stages only made the copy's clock 38 ps later: flat setup
+read -1.6 ps inside ``u_part3`` and -1.7 ps from it to the top. Why the rule did not change the
+extracted wire was not read. The trial's script and targets were removed as well.
+
+The fix needs a layout change: a single clock entry buffer at the partition's pin, so that its two
+branches part inside the copy after a common stage, or rows under the north partitions' pins.
 
 Not done
 --------

@@ -86,9 +86,10 @@ Open (`runs/nylon_dwc_eco_rounds.rst` gives the cause):
 * Flat timing (`make check-flat`): setup -1.6 ps at SS on two endpoints inside `u_part3`, which
   has +9.1 ps in the partition's own sign-off. Its clock link runs 164 um from a driver in the
   strip to the copy's pin, and flat timing derates that wire on each of the copy's two tree
-  branches with no common-path credit. Every other region, mode and corner passes. A trial ECO
-  round that moved the driver under the pin was undone by legalization, since the row channels
-  have no rows; the fix needs a layout change (a single clock entry buffer at the partition's pin,
+  branches with no common-path credit. Every other region, mode and corner passes. Two trial ECO
+  rounds did not mend it: a driver moved under the pin was put back by legalization, since the
+  row channels have no rows, and a wide routing rule on the link left its extracted delay as it
+  was. The fix needs a layout change (a single clock entry buffer at the partition's pin,
   or rows under the north partitions' pins).
 
 ## Using the repository
