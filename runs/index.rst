@@ -307,3 +307,21 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - 0
      - 2,969 um2
+   * - nylon_dwc, trial round moving the north partitions' clock drivers under their pins (``nylon_dwc_eco_rounds``)
+     - ddda5d9
+     - GDS, slack, clocks and electrical pass; flat -1.5 ps
+     - +8.1 ps (sign-off)
+     - 0
+     - +5.1 ps
+     - 0
+     - not run
+     - not read
+   * - nylon_dwc, trial rounds with u_part3's clock link on the wide rule (``nylon_dwc_eco_rounds``)
+     - ddda5d9
+     - GDS, slack, clocks and electrical pass; flat -1.7 ps
+     - +7.9 ps (sign-off)
+     - 0
+     - +5.3 ps
+     - 0
+     - not run
+     - not read

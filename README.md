@@ -19,8 +19,9 @@ freeze"). The partition's figures come from its whole sign-off run after `make s
 rebuilt it from the committed files at commit 58f54ec. The top's come from its whole sign-off run
 on its fourth routed layout after the second round of its closing ECO (variant `eco2`, flow at
 commit 6871898, fourteen threads) and the project's own checks on it, with the flat-timing script
-that counts port budgets from sign-off's reference registers (`runs/nylon_dwc_eco_rounds.rst`),
-unless a row says otherwise. `signoff` is the project's sign-off command.
+of commit 337d9ea, which counts port budgets from sign-off's reference registers
+(`runs/nylon_dwc_eco_rounds.rst`), unless a row says otherwise. `signoff` is the project's
+sign-off command.
 
 | Target (SS 0.63 V 100 C, hold also at FF) | Limit | Measured | Source |
 |---|---|---|---|
