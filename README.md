@@ -17,11 +17,11 @@ off.
 The RTL is frozen at commit 80a7892, with one change since (ddda5d9, `doc/plan.rst`, "RTL
 freeze"). The partition's figures come from its whole sign-off run after `make signoff-dwc_part`
 rebuilt it from the committed files at commit 58f54ec. The top's come from its whole sign-off run
-on its fourth routed layout after the second round of its closing ECO (variant `eco2`, flow at
-commit 6871898, fourteen threads) and the project's own checks on it, with the flat-timing script
-of commit 337d9ea, which counts port budgets from sign-off's reference registers
-(`runs/nylon_dwc_eco_rounds.rst`), unless a row says otherwise. `signoff` is the project's
-sign-off command.
+on its fourth routed layout after the second round of its closing ECO (variant `eco2`, run at
+commit 6871898 on the layout and first round of commit b3f54e1, fourteen threads) and the
+project's own checks on it, with the flat-timing script of commit 337d9ea, which counts port
+budgets from sign-off's reference registers (`runs/nylon_dwc_eco_rounds.rst`), unless a row says
+otherwise. `signoff` is the project's sign-off command.
 
 | Target (SS 0.63 V 100 C, hold also at FF) | Limit | Measured | Source |
 |---|---|---|---|
@@ -80,7 +80,8 @@ Closed:
   the IR sources).
 * CI (`make ci`): lock, design, bench, mutants and coverage; the partition through placement with
   its constraint, floorplan and scan checks; `signoff run --early` on both levels. It passed in a
-  fresh clone with an empty HOME at commit 6871898 (32 minutes).
+  fresh clone with an empty HOME at commit a48a3bc (28 minutes); later commits change documents
+  only.
 
 Open (`runs/nylon_dwc_eco_rounds.rst` gives the cause):
 
