@@ -33,9 +33,11 @@ sign-off runs of both levels:
      - The bump map (also committed as ``signoff/nylon_dwc_bumps.csv``, with its IR sources in
        ``signoff/nylon_dwc_bumps.toml``): one row per bump with its net, centre and pad size.
 
-The layouts are those after each level's closing ECO: variant ``eco`` of the partition, and
-variant ``eco2`` of the top, whose ECO runs a second round on the first one's layout. The peak workload's IR
-result is the ``ir`` check of each level's sign-off run (``build/signoff/NAME/ir/``), summed by
+The layouts are those after each level's closing ECO: variant ``eco2`` of the partition, whose
+second round adds the clock entry buffer at its clock pin, and variant ``eco5`` of the top, whose
+third round reads the partition's final views and makes the edits that flat timing asked for.
+The partition's pins and outline are those of the views on which the top was laid out. The peak
+workload's IR result is the ``ir`` check of each level's sign-off run (``build/signoff/NAME/ir/``), summed by
 ``make check-ir``. The top's own abstract and timing models are not written, since the block is
 integrated as its GDS.
 

@@ -391,6 +391,13 @@ lanes fill the region between the gather and the south edge, and the row decoder
 channels, which carry the write data up to the bank pins. Every partition pin is on the south
 edge, facing the top's south strip.
 
+The clock enters through one BUFx12f at the clock pin, which drives the tree's two first branches,
+the root buffer about 140 um into the core and a balancing chain near the pin. With the branches
+parting at the pin itself, the top's wire to the pin lay past the last point that launch and
+capture share, so on-chip variation on it got no reconvergence credit, and flat timing read
+func setup -1.6 ps inside ``u_part3``, whose link is the longest. The buffer is added by the
+partition's second ECO round on the routed layout (``flow/dwc_part/eco_clock_entry.tcl``).
+
 The core follows from the first synthesis: (cell area after placement + 7,022 um2) / 0.56, as a
 rectangle with aspect at most 1:1.4. The derivation with the measured cell area is in
 `Sizes`_.
@@ -433,10 +440,12 @@ open: a tie cell's constant on a 160 um link read 388 ps of slew at its far end.
 The core clock enters at the corner of the column and the strip. A root buffer there drives one
 arm for each leg of the L, each with an H-tree of its own, and one driver beside each
 partition's clock pin. A partition's own tree delays its registers by the mean of the clock tree
-paths in its Liberty (256 ps at SS in the final views). So the arms get delay buffers until the
-top's registers are no earlier than the latest partition's registers, and every earlier
-partition gets buffers ahead of its driver until it matches them. ``u_part3``'s pin lies 160 um
-from the nearest row, so the last link to it crosses ``u_part1`` unbuffered. The register files'
+paths in its Liberty (256 ps at SS in the views of its first ECO round, on which the top's tree
+is built; the entry buffer of its second round makes it 276 ps). So the arms get delay buffers
+until the top's registers are no earlier than the latest partition's registers, and every
+earlier partition gets buffers ahead of its driver until it matches them. ``u_part3``'s pin lies 160 um
+from the nearest row, so the last link to it crosses ``u_part1`` unbuffered, and the partition's
+entry buffer makes that link common to every path inside the copy. The register files'
 write clocks get delay buffers to 50 ps after the registers'
 mean arrival, since their write data come from the strip, 200 um and more away, and their read
 data leave with over 400 ps to spare. The delay stages are BUFx4f, a third of a BUFx12f's

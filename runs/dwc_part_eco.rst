@@ -210,3 +210,10 @@ layout gave::
    * - Cell area, power at the workload
      - 5,508.2 um2, 33.58 mW
      - 5,514.4 um2, 33.60 mW
+
+Second round
+------------
+
+A second round on this layout (variant ``eco2``, ``make dwc_part-eco2``) adds one BUFx12f at the
+clock pin for flat timing at the top; ``flat_closure.rst`` gives its cause, its lines and its
+sign-off run (SIGNOFF PASS, setup +9.0 ps, hold +7.1 ps).

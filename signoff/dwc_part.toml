@@ -3,8 +3,9 @@ design = "designs/dwc_part.json"
 patience = 4
 
 [vars]
-# the layout after the closing ECO; the ECO itself reads the parasitics of variant base
-variant = "eco"
+# the layout after the second round of the closing ECO (variants base, eco, eco2); each round reads
+# sign-off's parasitics of the one before
+variant = "eco2"
 
 [files]
 synth = "build/dwc_part/results/asap7/dwc_part/base/1_2_yosys.v"

@@ -52,20 +52,32 @@ global_route -start_incremental
 if {[info exists ::env(ECO_PRE_REPAIR_TCL)]} {
   source $::env(ECO_PRE_REPAIR_TCL)
 }
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer"
 
-# Hold is repaired only if the fast corner falls under ECO_HOLD_MARGIN (5 ps unless set). On the
-# partition sign-off read +6.9 ps, and a 10 ps margin there would add buffers that fix nothing
-# sign-off sees. Nets that a level's own edits add have no extracted parasitics here, so the top
-# runs a second round on this one's layout.
-set hold_margin 5
-if {[info exists ::env(ECO_HOLD_MARGIN)]} {
-  set hold_margin $::env(ECO_HOLD_MARGIN)
+# A round whose edits change the clock tree skips the repair (ECO_REPAIR = 0): the new nets have no
+# extracted parasitics here, so the repair would read the tree's branches with wires missing. The
+# next round repairs from sign-off's parasitics of this one's layout, where it needs to.
+set repair 1
+if {[info exists ::env(ECO_REPAIR)]} {
+  set repair $::env(ECO_REPAIR)
 }
-report_worst_slack -min -digits 2
-if {[worst_slack -min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+if {$repair} {
+  repair_design -slew_margin 10
+  repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer"
+
+  # Hold is repaired only if the fast corner falls under ECO_HOLD_MARGIN (5 ps unless set). On the
+  # partition sign-off read +6.9 ps, and a 10 ps margin there would add buffers that fix nothing
+  # sign-off sees. Nets that a level's own edits add have no extracted parasitics here, so the top
+  # runs a second round on this one's layout.
+  set hold_margin 5
+  if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+  }
+  report_worst_slack -min -digits 2
+  if {[worst_slack -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+} else {
+  puts "ECO: no repair in this round (ECO_REPAIR = 0)"
 }
 
 # New, resized and moved cells
