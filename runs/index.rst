@@ -325,3 +325,30 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - not run
      - not read
+   * - dwc_part, second ECO round: clock entry buffer, whole sign-off run (``flat_closure``)
+     - 80a7892
+     - GDS, SIGNOFF PASS
+     - +9.0 ps (sign-off)
+     - 0
+     - +7.1 ps
+     - 0
+     - 0
+     - 5,515 um2
+   * - nylon_dwc, second round's layout on the partition's new views, flat -2.6 ps (``flat_closure``)
+     - ddda5d9
+     - GDS, slack, clocks and electrical pass; flat -2.6 ps
+     - +2.8 ps (sign-off)
+     - 0
+     - +5.4 ps
+     - 0
+     - not run
+     - 2,969 um2
+   * - nylon_dwc, third ECO round for flat timing, whole sign-off run (``flat_closure``)
+     - ddda5d9
+     - GDS, SIGNOFF PASS; flat passes
+     - +3.3 ps (sign-off)
+     - 0
+     - +5.1 ps
+     - 0
+     - 0
+     - 2,969 um2

@@ -173,9 +173,13 @@ extracted wire was not read. The trial's script and targets were removed as well
 The fix needs a layout change: a single clock entry buffer at the partition's pin, so that its two
 branches part inside the copy after a common stage, or rows under the north partitions' pins.
 
+The entry buffer was then added by a second ECO round of the partition, and a third round of the
+top closed the two paths that flat timing read after it (``flat_closure.rst``).
+
 Not done
 --------
 
 The hand-off views of the signed-off layouts were copied by ``make -o signoff-nylon_dwc views``,
 which skips the rebuild that ``views`` otherwise runs first; ``make views`` itself was not run
-whole. The picture in ``runs/nylon_dwc_route.png`` is now the second round's layout.
+whole. The picture in ``runs/nylon_dwc_route.png`` was then the second round's layout; it is now
+the third round's.

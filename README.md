@@ -9,34 +9,34 @@ one hardened partition, `dwc_part`, with 24 SRAM macros in all.
 
 ![nylon_dwc routed](runs/nylon_dwc_route.png)
 
-The picture is the top's fourth routed layout after the second round of its closing ECO, as signed
+The picture is the top's fourth routed layout after the third round of its closing ECO, as signed
 off.
 
 ## Targets and results
 
 The RTL is frozen at commit 80a7892, with one change since (ddda5d9, `doc/plan.rst`, "RTL
-freeze"). The partition's figures come from its whole sign-off run after `make signoff-dwc_part`
-rebuilt it from the committed files at commit 58f54ec. The top's come from its whole sign-off run
-on its fourth routed layout after the second round of its closing ECO (variant `eco2`, run at
-commit 6871898 on the layout and first round of commit b3f54e1, fourteen threads) and the
-project's own checks on it, with the flat-timing script of commit 337d9ea, which counts port
-budgets from sign-off's reference registers (`runs/nylon_dwc_eco_rounds.rst`), unless a row says
-otherwise. `signoff` is the project's sign-off command.
+freeze"). The partition's figures come from its whole sign-off run on the second round of its
+closing ECO (variant `eco2`, run with the files of commit f33ee0c on the layout and first round
+that `make signoff-dwc_part` rebuilt at commit 58f54ec, eight threads). The top's come from its
+whole sign-off run on the third round of its closing ECO (variant `eco5`, files of commit
+f33ee0c, on the second round of commit 6871898 and the layout and first round of commit b3f54e1,
+fourteen threads) and the project's own checks on both final layouts (`runs/flat_closure.rst`),
+unless a row says otherwise. `signoff` is the project's sign-off command.
 
 | Target (SS 0.63 V 100 C, hold also at FF) | Limit | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, figures recorded) | `signoff run signoff/dwc_part.toml` |
-| Partition setup, hold | 841.75 ps, 25 ps / 8 ps uncertainty, 5% OCV | +9.1 ps, +6.9 ps (FF) | partition sign-off |
+| Partition setup, hold | 841.75 ps, 25 ps / 8 ps uncertainty, 5% OCV | +9.0 ps, +7.1 ps (FF) | partition sign-off |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks, figures recorded) | `signoff run signoff/nylon_dwc.toml` |
-| Top setup, func | 841.75 ps | +2.8 ps (TT +115.6, FF +159.9) | top sign-off |
-| Top hold, func and shift | 8 ps uncertainty | +5.4 ps (FF, shift), +6.6 ps (FF, func); SS +19.6, TT +11.6 | top sign-off |
+| Top setup, func | 841.75 ps | +3.3 ps (TT +115.7, FF +159.8) | top sign-off |
+| Top hold, func and shift | 8 ps uncertainty | +5.1 ps (FF, shift), +6.6 ps (FF, func); SS +20.9, TT +11.8 | top sign-off |
 | Shift mode (100 MHz), top setup | met | +296.0 ps | top sign-off |
 | Top slew | 320 ps | pass, worst 292.8 ps (FF) | top sign-off |
-| Clock slew at flops, port skew | at most 60 ps (TT); 42.1 ps | partition pass; top 44.8 ps, port skew 41.5 ps (FF), pass | sign-off clocks |
+| Clock slew at flops, port skew | at most 60 ps (TT); 42.1 ps | partition pass; top 44.8 ps, port skew 41.6 ps (FF), pass | sign-off clocks |
 | Static IR of the top level, workload power | 1.2% per rail | 0.94% VDD, 0.94% VSS | top sign-off |
 | Static IR, 1.25 x peak power, per rail, levels summed | 3% | 1.38% VDD, 1.40% VSS (partition 0.17% and 0.18%, top 0.94% and 0.94% at the workload's power), pass | `make check-ir` |
-| Flat timing, both levels | met in both modes at SS and FF | **func setup -1.6 ps (SS) on 2 endpoints in `u_part3`**; the top's own paths +2.8 ps, the other copies +6.6 ps or more; hold +0.03 ps (FF, inside `u_part3`) and more; shift passes | `make check-flat` |
-| Clock insertion delay and skew (SS, flat) | | top 529.2 ps mean, 91.9 ps skew; partitions 545.8 to 578.1 ps mean, 75.7 ps skew each | `make check-flat` |
+| Flat timing, both levels | met in both modes at SS and FF | met: setup +3.3 ps (func SS, the top's own paths), +8.6 ps inside `u_part3` and +9.0 ps in the other copies, +8.2 ps between a copy and the top; hold +5.1 ps (shift FF, the top's own), +7.1 ps inside each copy, +10.6 ps between a copy and the top | `make check-flat` |
+| Clock insertion delay and skew (SS, flat) | | top 529.4 ps mean, 91.9 ps skew; partitions 532.5 to 587.7 ps mean, 75.7 ps skew each | `make check-flat` |
 | Sparse throughput | at least 0.98 pixel per cycle | 0.9965 | bench `+test=sparse` |
 | Dense throughput (peak workload) | at most 3.06 cycles per pixel | 2.6685 | bench `+test=workload` |
 | Peak workload length | under 50,000 cycles | 37,426 | bench `+test=workload` |
@@ -45,18 +45,19 @@ otherwise. `signoff` is the project's sign-off command.
 | Partition aspect, utilization | 1:1.4, 56% | 1:1 (147.69 um square core), 56.0% placed, 57.8% final | floorplan check, sign-off |
 | Top outline, utilization | 2x2 array, channels at most 8 um | 353.54 x 333.72 um, channels 7.83 um, 83% with the macros | top sign-off, flow report |
 | Partition cells | planned 39,000, limit 50,000 | 39,017 after synthesis, 42,598 placed | sign-off |
-| Top's own cells | limit 24,000 | 16,303 after synthesis, 22,006 in the final netlist | sign-off, `make check-slvt` |
+| Top's own cells | limit 24,000 | 16,303 after synthesis, 22,007 in the final netlist | sign-off, `make check-slvt` |
 | DRC, LVS, routing | clean | both levels: DRC, LVS and routing pass | sign-off |
 | Full scan | every flop | 20 chains shifted through (4,264 flops in the partition, 20,249 in the top with its copies) | `make check-scan` |
-| Sparse run's power beside the peak workload's | reported | 143.0 mW against 167.76 mW (partition 27.56 against 33.60 mW, top logic 32.77 against 33.36 mW); its summed IR 1.45% VDD, 1.35% VSS at 1.25 times, pass | `make check-power` |
+| Sparse run's power beside the peak workload's | reported | 143.0 mW against 167.79 mW (partition 27.58 against 33.62 mW, top logic 32.72 against 33.32 mW); its summed IR 1.45% VDD, 1.35% VSS at 1.25 times, pass | `make check-power` (its steps, one by one) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.4% and 99.0%; 93.3% and 100% | `signoff --only coverage,mutants` |
 
 ## Status
 
-Both levels are **signed off**. `dwc_part` gives SIGNOFF PASS, rebuilt from a clean build folder
-by `make signoff-dwc_part`. `nylon_dwc` gives SIGNOFF PASS with 30 checks passed (the partition's
-run among them, as the levels check) on its fourth routed layout after the second round of its
-closing ECO. Both runs' figures are recorded in `runs/signoff.csv`.
+Both levels are **signed off**, and flat timing across them passes. `dwc_part` gives SIGNOFF PASS
+on the second round of its closing ECO, whose first round `make signoff-dwc_part` rebuilt from a
+clean build folder. `nylon_dwc` gives SIGNOFF PASS with 30 checks passed (the partition's run
+among them, as the levels check) on its fourth routed layout after the third round of its closing
+ECO. Both runs' figures are recorded in `runs/signoff.csv`. `signoff/pending` is empty.
 
 Closed:
 
@@ -66,13 +67,18 @@ Closed:
   reset check and the worst-latency check pass.
 * RTL freeze at 80a7892, with the measured sizes and the outlines in `doc/plan.rst`, "RTL freeze",
   and the one change since with its reason. CI runs coverage.
-* The partition from synthesis to GDS, its closing ECO on the routed database (BUFx12f drivers on
-  its result, token-ready and scan outputs), its views written one corner a session without port
-  drivers, and a whole sign-off run with SIGNOFF PASS.
+* The partition from synthesis to GDS, its closing ECO on the routed database in two rounds
+  (BUFx12f drivers on its result, token-ready and scan outputs; then one BUFx12f clock entry
+  buffer at its clock pin, so that the top's wire to the pin is common to every path inside a
+  copy), its views written one corner a session without port drivers, and a whole sign-off run
+  with SIGNOFF PASS.
 * The top from synthesis to GDS on the partition's views, and its closing ECO on the routed
   database in two rounds: the first gives far clock sinks buffers of their own and repairs setup
-  and slew, and the second, from the first one's own sign-off parasitics, repairs the hold miss
-  that the first could not see (two buffers). A whole sign-off run with SIGNOFF PASS.
+  and slew, the second, from the first one's own sign-off parasitics, repairs the hold miss
+  that the first could not see (two buffers), and the third, on the partition's final views,
+  makes the two edits that flat timing asked for (four buffers sized up on `u_part3`'s reset,
+  one hold buffer on a scan input of `u_part1`). A whole sign-off run with SIGNOFF PASS.
+* Flat timing of both levels (`make check-flat`) in both modes at SS and FF.
 * The project's own checks on the final netlists: scan shift through all twenty chains, the
   four-state reset run at both levels, the SLVT share, the worst latency, the summed static IR
   (1.38% and 1.40% against 3%) pass, and the sparse run's power stands beside the peak workload's.
@@ -83,16 +89,20 @@ Closed:
   fresh clone with an empty HOME at commit a48a3bc (28 minutes); later commits change documents
   only.
 
-Open (`runs/nylon_dwc_eco_rounds.rst` gives the cause):
+Open: no check fails and nothing is pending. Weaknesses that stand (`runs/flat_closure.rst`):
 
-* Flat timing (`make check-flat`): setup -1.6 ps at SS on two endpoints inside `u_part3`, which
-  has +9.1 ps in the partition's own sign-off. Its clock link runs 164 um from a driver in the
-  strip to the copy's pin, and flat timing derates that wire on each of the copy's two tree
-  branches with no common-path credit. Every other region, mode and corner passes. Two trial ECO
-  rounds did not mend it: a driver moved under the pin was put back by legalization, since the
-  row channels have no rows, and a wide routing rule on the link left its extracted delay as it
-  was. The fix needs a layout change (a single clock entry buffer at the partition's pin,
-  or rows under the north partitions' pins).
+* The top's clock tree was balanced on the partition's views from before its clock entry
+  buffer, and the views time the partition from an ideal clock edge at its pin. In flat timing the
+  copies' mean insertion now spreads 55 ps (`u_part3` earliest) against 32 ps before. The tree was
+  not rebuilt; every path between a copy and the top passes flat with 8.2 ps of setup and 10.6 ps
+  of hold or more, but only flat timing sees this, not the top's own timing through the views.
+* Thin margins: top setup +3.3 ps (func SS, into a register file's write data), shift hold +5.1
+  ps (FF), and port skew 41.6 ps against 42.1 ps (FF).
+* The third ECO round's edits name the cells that flat timing read on this layout; a rebuilt top
+  whose cells differ stops there (FLW-982 to FLW-985) rather than editing other cells.
+* `make signoff` was not run whole from a clean build folder on this commit. The new rounds ran by
+  their own targets from the layouts of the commits named above, and the hand-off views were
+  copied by `make -o signoff-nylon_dwc views`.
 
 ## Using the repository
 
