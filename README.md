@@ -86,8 +86,8 @@ Closed:
   the IR sources).
 * CI (`make ci`): lock, design, bench, mutants and coverage; the partition through placement with
   its constraint, floorplan and scan checks; `signoff run --early` on both levels. It passed in a
-  fresh clone with an empty HOME at commit a48a3bc (28 minutes); later commits change documents
-  only.
+  fresh clone with an empty HOME at commit f33ee0c (about 27 minutes); later commits change
+  documents only.
 
 Open: no check fails and nothing is pending. Weaknesses that stand (`runs/flat_closure.rst`):
 
