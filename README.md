@@ -72,8 +72,9 @@ Closed:
   buffer at its clock pin, so that the top's wire to the pin is common to every path inside a
   copy), its views written one corner a session without port drivers, and a whole sign-off run
   with SIGNOFF PASS.
-* The top from synthesis to GDS on the partition's views, and its closing ECO on the routed
-  database in two rounds: the first gives far clock sinks buffers of their own and repairs setup
+* The top from synthesis to GDS on the views of the partition's first round, and its closing ECO
+  on the routed database in three rounds (variants `eco`, `eco2` and `eco5`; `eco3` and `eco4`
+  were trials): the first gives far clock sinks buffers of their own and repairs setup
   and slew, the second, from the first one's own sign-off parasitics, repairs the hold miss
   that the first could not see (two buffers), and the third, on the partition's final views,
   makes the two edits that flat timing asked for (four buffers sized up on `u_part3`'s reset,
