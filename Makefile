@@ -12,7 +12,7 @@ include tests/checks.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT = build/signoff-ci
 
-.PHONY: views dwc_part-views dwc_part-eco dwc_part-eco2 dwc_part-eco-round nylon_dwc-eco5 nylon_dwc-eco nylon_dwc-eco2 nylon_dwc-eco-round help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks views
+.PHONY: views dwc_part-views dwc_part-closed dwc_part-eco dwc_part-eco-round nylon_dwc-closed nylon_dwc-eco nylon_dwc-eco-round help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks
 
 help:
 	@echo "make ci          CI: lock, design, bench, mutants and coverage; the partition through global placement with its"
@@ -59,54 +59,51 @@ dwc_part-views:
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib'
 
 # Sign-off of both levels, from a clean checkout to GDS
-signoff: signoff-dwc_part signoff-nylon_dwc own-checks
+# The top needs only the partition's views, so with make -j 2 the partition's sign-off runs beside
+# the top's flow, on processors of its own.
+signoff: signoff-dwc_part signoff-nylon_dwc
+	$(MAKE) own-checks
 
-signoff-dwc_part: dwc_part-final
+DWC_PART_SIGNOFF_JOBS ?= 4
+DWC_PART_SIGNOFF_CPUS ?= 11-14
+NYLON_DWC_SIGNOFF_JOBS ?= 12
+
+# The partition's layout and its views: the flow to GDS, then one closing ECO stage
+dwc_part-closed: dwc_part-final
 	$(MAKE) dwc_part-eco
 	$(MAKE) DWC_PART_VARIANT=eco dwc_part-views
-	$(MAKE) dwc_part-eco2
-	$(MAKE) DWC_PART_VARIANT=eco2 dwc_part-views
-	signoff run signoff/dwc_part.toml -j $(SIGNOFF_CORES)
 
-# The top's layout is built and closed on the views of the partition's first ECO round. The second
-# round changes no pin or outline, and the top's third round, which sign-off takes, reads its
-# views and merges its GDS.
-signoff-nylon_dwc: signoff-dwc_part
-	$(MAKE) nylon_dwc-final DWC_PART_VIEWS=$(DWC_PART_TOP_BUILD)
-	$(MAKE) nylon_dwc-bumps DWC_PART_VIEWS=$(DWC_PART_TOP_BUILD)
-	$(MAKE) nylon_dwc-eco DWC_PART_VIEWS=$(DWC_PART_TOP_BUILD)
-	$(MAKE) nylon_dwc-eco2 DWC_PART_VIEWS=$(DWC_PART_TOP_BUILD)
-	$(MAKE) nylon_dwc-eco5 DWC_PART_VIEWS=$(DWC_PART_FINAL)
-	signoff run signoff/nylon_dwc.toml -j $(SIGNOFF_CORES)
+signoff-dwc_part: dwc_part-closed
+	taskset -c $(DWC_PART_SIGNOFF_CPUS) signoff run signoff/dwc_part.toml -j $(DWC_PART_SIGNOFF_JOBS)
+
+# The top's layout on the partition's final views: the flow to GDS, its bump map, then one
+# closing ECO stage. The top's level check reads the partition's sign-off report.
+nylon_dwc-closed: dwc_part-closed
+	$(MAKE) nylon_dwc-final DWC_PART_VIEWS=$(DWC_PART_FINAL)
+	$(MAKE) nylon_dwc-bumps DWC_PART_VIEWS=$(DWC_PART_FINAL)
+	$(MAKE) nylon_dwc-eco DWC_PART_VIEWS=$(DWC_PART_FINAL)
+
+signoff-nylon_dwc: nylon_dwc-closed signoff-dwc_part
+	signoff run signoff/nylon_dwc.toml -j $(NYLON_DWC_SIGNOFF_JOBS)
 
 own-checks: check-scan check-xprop check-flat check-slvt check-ir check-latency check-power
 
-# Closing ECO on the routed partition, in rounds. Each round reads sign-off's parasitics of the
-# layout before it and writes a variant of its own: eco from base (port drivers and repair), and
-# eco2 from eco (the clock entry buffer), which sign-off and the views take.
+# Closing ECO on the routed partition. It reads sign-off's parasitics of the routed layout and
+# repairs what they show, in the variant eco, which sign-off and the views take.
 DWC_PART_BASE = $(DWC_PART_WORK)/results/asap7/dwc_part/base
-DWC_PART_TOP_BUILD = $(DWC_PART_WORK)/results/asap7/dwc_part/eco
-DWC_PART_FINAL = $(DWC_PART_WORK)/results/asap7/dwc_part/eco2
+DWC_PART_FINAL = $(DWC_PART_WORK)/results/asap7/dwc_part/eco
 
 dwc_part-eco:
-	$(MAKE) dwc_part-eco-round DWC_PART_VARIANT=eco DWC_PART_ECO_FROM=base \
-	  DWC_PART_ECO_EDITS=$(abspath flow/dwc_part/eco_port_drivers.tcl)
-
-# The entry buffer's nets have no extracted wires in the round's own timing, so it repairs nothing.
-dwc_part-eco2:
-	$(MAKE) dwc_part-eco-round DWC_PART_VARIANT=eco2 DWC_PART_ECO_FROM=eco \
-	  DWC_PART_ECO_EDITS=$(abspath flow/dwc_part/eco_clock_entry.tcl) DWC_PART_ECO_REPAIR=0
+	$(MAKE) dwc_part-eco-round DWC_PART_VARIANT=eco DWC_PART_ECO_FROM=base
 
 DWC_PART_ECO_RUN = $(DWC_PART_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
 	ECO_SOURCE=$(DWC_PART_WORK)/results/asap7/dwc_part/$(DWC_PART_ECO_FROM) \
-	ECO_SPEF=$(abspath build/dwc_part/$(DWC_PART_VARIANT)_signoff/parasitics) \
-	ECO_PRE_REPAIR_TCL=$(DWC_PART_ECO_EDITS) \
-	$(if $(DWC_PART_ECO_REPAIR),ECO_REPAIR=$(DWC_PART_ECO_REPAIR))
+	ECO_SPEF=$(abspath build/dwc_part/$(DWC_PART_VARIANT)_signoff/parasitics)
 
 # The stage runs a second time when the first lists nets whose pins lost their access points.
 dwc_part-eco-round:
-	signoff run signoff/dwc_part.toml --only parasitics -D variant=$(DWC_PART_ECO_FROM) -j $(SIGNOFF_CORES) \
-	  --out build/dwc_part/$(DWC_PART_VARIANT)_signoff
+	taskset -c $(DWC_PART_CPUS) signoff run signoff/dwc_part.toml --only parasitics -D variant=$(DWC_PART_ECO_FROM) \
+	  -j $(DWC_PART_THREADS) --out build/dwc_part/$(DWC_PART_VARIANT)_signoff
 	mkdir -p $(DWC_PART_RESULTS)
 	cp $(DWC_PART_BASE)/1_2_yosys.v $(DWC_PART_BASE)/1_synth.sdc $(DWC_PART_RESULTS)/
 	rm -f $(DWC_PART_RESULTS)/eco_access_nets.txt
@@ -114,40 +111,24 @@ dwc_part-eco-round:
 	  { test -s $(DWC_PART_RESULTS)/eco_access_nets.txt && $(DWC_PART_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_access; }
 	$(DWC_PART_ORFS) do-6_report do-gds
 
-# Closing ECO on the routed top, in rounds. Each round reads sign-off's parasitics of the layout
-# before it and writes a variant of its own: eco from base, eco2 from eco, and eco5 from eco2,
-# which sign-off and the views take (eco3 and eco4 were trials, recorded in runs/).
+# Closing ECO on the routed top, in the variant eco, from sign-off's parasitics of the routed
+# layout
 NYLON_DWC_BASE = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/base
-NYLON_DWC_FINAL = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco5
+NYLON_DWC_FINAL = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco
 
 nylon_dwc-eco:
-	$(MAKE) nylon_dwc-eco-round NYLON_DWC_VARIANT=eco NYLON_DWC_ECO_FROM=base \
-	  NYLON_DWC_ECO_EDITS=$(abspath flow/nylon_dwc/eco_pre_repair.tcl)
-
-# The far clock sinks' new buffers have no extracted wires in the first round's timing, which read
-# +7.3 ps of hold where sign-off then read -4.6 ps, so the second round repairs what is left.
-nylon_dwc-eco2:
-	$(MAKE) nylon_dwc-eco-round NYLON_DWC_VARIANT=eco2 NYLON_DWC_ECO_FROM=eco
-
-# Flat timing of the second round's layout with the partition's clock entry buffer read a setup
-# miss on u_part3's reset and a thin scan hold into u_part1, which the top's own timing through
-# the views does not see; the third round makes the edits for them and repairs nothing else.
-nylon_dwc-eco5:
-	$(MAKE) nylon_dwc-eco-round NYLON_DWC_VARIANT=eco5 NYLON_DWC_ECO_FROM=eco2 \
-	  NYLON_DWC_ECO_EDITS=$(abspath flow/nylon_dwc/eco_flat_edits.tcl) NYLON_DWC_ECO_REPAIR=0
+	$(MAKE) nylon_dwc-eco-round NYLON_DWC_VARIANT=eco NYLON_DWC_ECO_FROM=base
 
 NYLON_DWC_ECO_RUN = $(NYLON_DWC_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
 	ECO_SOURCE=$(NYLON_DWC_WORK)/results/asap7/nylon_dwc/$(NYLON_DWC_ECO_FROM) \
 	ECO_SPEF=$(abspath build/nylon_dwc/$(NYLON_DWC_VARIANT)_signoff/parasitics) \
-	$(if $(NYLON_DWC_ECO_EDITS),ECO_PRE_REPAIR_TCL=$(NYLON_DWC_ECO_EDITS)) \
-	$(if $(NYLON_DWC_ECO_REPAIR),ECO_REPAIR=$(NYLON_DWC_ECO_REPAIR)) \
 	ECO_ROUTE_LAYERS_TCL=$(abspath flow/nylon_dwc/fastroute.tcl) \
 	ECO_PRE_PLACE_TCL=$(abspath flow/nylon_dwc/pre_detail_place.tcl) ECO_PADDING_SITES=0 \
 	ECO_PRE_DETAIL_ROUTE_TCL=$(abspath flow/nylon_dwc/pre_detail_route.tcl)
 
 nylon_dwc-eco-round:
-	signoff run signoff/nylon_dwc.toml --only parasitics -D variant=$(NYLON_DWC_ECO_FROM) -D part=$(or $(DWC_PART_VIEWS),$(DWC_PART_TOP_BUILD)) \
-	  -j $(SIGNOFF_CORES) --out build/nylon_dwc/$(NYLON_DWC_VARIANT)_signoff
+	signoff run signoff/nylon_dwc.toml --only parasitics -D variant=$(NYLON_DWC_ECO_FROM) -D part=$(or $(DWC_PART_VIEWS),$(DWC_PART_FINAL)) \
+	  -j $(NYLON_DWC_SIGNOFF_JOBS) --out build/nylon_dwc/$(NYLON_DWC_VARIANT)_signoff
 	mkdir -p $(NYLON_DWC_RESULTS)
 	cp $(NYLON_DWC_BASE)/1_2_yosys.v $(NYLON_DWC_BASE)/1_synth.sdc $(NYLON_DWC_RESULTS)/
 	rm -f $(NYLON_DWC_RESULTS)/eco_access_nets.txt

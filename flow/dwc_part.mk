@@ -7,8 +7,8 @@ DWC_PART_RESULTS = $(DWC_PART_WORK)/results/asap7/dwc_part/$(DWC_PART_VARIANT)
 FLOW_HOME ?= /opt/orfs/flow
 
 # Threads, and the processors they are pinned to
-DWC_PART_THREADS ?= 8
-DWC_PART_CPUS ?= 0-7
+DWC_PART_THREADS ?= 14
+DWC_PART_CPUS ?= 0-13
 
 # The platform sets DONT_USE_CELLS with '=', so ours must come from the command line. DFFHQx4 has
 # no scan twin, and SDFH stays usable so that the resizer can size the scan flops.
@@ -29,9 +29,13 @@ DWC_PART_INPUTS = \
 	2_1_floorplan.odb:flow/common/scan_swap.tcl \
 	3_1_place_gp_skip_io.odb:flow/common/scan_stitch.tcl \
 	3_5_place_dp.odb:flow/common/post_place.tcl \
+	3_5_place_dp.odb:flow/dwc_part/post_place.tcl \
+	3_5_place_dp.odb:flow/dwc_part/port_drivers.tcl \
 	4_1_cts.odb:flow/dwc_part/cts.mk \
 	4_1_cts.odb:flow/common/pre_cts.tcl \
-	4_1_cts.odb:flow/common/post_cts.tcl
+	4_1_cts.odb:flow/common/post_cts.tcl \
+	4_1_cts.odb:flow/dwc_part/post_cts.tcl \
+	4_1_cts.odb:flow/dwc_part/clock_entry.tcl
 
 define dwc_part_restart
 	@python3 $(DWC_PART_ROOT)/scripts/source_dates.py $(DWC_PART_ROOT)/build/source_dates.txt

@@ -45,6 +45,8 @@ NYLON_DWC_INPUTS = \
 	4_1_cts.odb:flow/nylon_dwc/pre_cts.tcl \
 	4_1_cts.odb:flow/nylon_dwc/post_cts.tcl \
 	4_1_cts.odb:flow/nylon_dwc/scan_out_buffers.tcl \
+	4_1_cts.odb:flow/nylon_dwc/clock_sinks.tcl \
+	4_1_cts.odb:flow/nylon_dwc/pre_detail_place.tcl \
 	4_1_cts.odb:flow/nylon_dwc/leg_buffers.tcl \
 	4_1_cts.odb:flow/common/pre_cts.tcl \
 	4_1_cts.odb:flow/common/post_cts.tcl \

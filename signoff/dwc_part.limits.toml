@@ -32,3 +32,9 @@ uncertainty_ns = [0.008, 0.025]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: cells, taps and five banks at 56% utilization
+# give a 147.69 um square core, and a 149.85 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 22460

@@ -3,9 +3,9 @@ design = "designs/dwc_part.json"
 patience = 4
 
 [vars]
-# the layout after the second round of the closing ECO (variants base, eco, eco2); each round reads
-# sign-off's parasitics of the one before
-variant = "eco2"
+# the layout after the closing ECO stage (variants base and eco), which reads sign-off's
+# parasitics of the routed layout
+variant = "eco"
 
 [files]
 synth = "build/dwc_part/results/asap7/dwc_part/base/1_2_yosys.v"

@@ -86,3 +86,9 @@ min = 0.98
 [[goal]]
 figure = "bench_dense_cycles_per_pixel"
 max = 3.06
+
+# outline at RTL freeze: the 2x2 array of partitions with 7.83 um channels,
+# the west column and the south strip, 353.54 by 333.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 118000

@@ -3,12 +3,12 @@ design = "design.json"
 patience = 6
 
 [vars]
-# the partition's views: the routed partition after the second round of its ECO; CI points this
-# at the placed one
-part = "build/dwc_part/results/asap7/dwc_part/eco2"
-# the layout after the third round of the closing ECO (variants base, eco, eco2, eco5), which
-# reads the partition's final views
-variant = "eco5"
+# the partition's views: the routed partition after its closing ECO; CI points this at the placed
+# one
+part = "build/dwc_part/results/asap7/dwc_part/eco"
+# the layout after the closing ECO stage (variants base and eco), built on the partition's final
+# views
+variant = "eco"
 
 [files]
 synth = "build/nylon_dwc/results/asap7/nylon_dwc/base/1_2_yosys.v"

@@ -4,8 +4,8 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECKS_WORK ?= $(CHECKS_ROOT)/build/checks
 FLOW_HOME ?= /opt/orfs/flow
 
-PART_RESULTS ?= $(CHECKS_ROOT)/build/dwc_part/results/asap7/dwc_part/eco2
-TOP_RESULTS ?= $(CHECKS_ROOT)/build/nylon_dwc/results/asap7/nylon_dwc/eco5
+PART_RESULTS ?= $(CHECKS_ROOT)/build/dwc_part/results/asap7/dwc_part/eco
+TOP_RESULTS ?= $(CHECKS_ROOT)/build/nylon_dwc/results/asap7/nylon_dwc/eco
 PART_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/dwc_part
 TOP_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/nylon_dwc
 

@@ -1,8 +1,8 @@
 # ECO on a routed level: the last setup and slew misses that sign-off found, repaired in place
 # with incremental global and detailed routing. Reads ECO_SOURCE (the routed variant's results
 # folder) and writes 6_1_fill.odb of this variant, which the flow's final report and GDS steps
-# then take up. ECO_ROUTE_LAYERS_TCL, ECO_PRE_REPAIR_TCL, ECO_PRE_PLACE_TCL and
-# ECO_PRE_DETAIL_ROUTE_TCL, where set, hold a level's own steps.
+# then take up. ECO_ROUTE_LAYERS_TCL, ECO_PRE_PLACE_TCL and ECO_PRE_DETAIL_ROUTE_TCL, where set,
+# hold a level's own steps.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set source_dir $::env(ECO_SOURCE)
@@ -44,40 +44,23 @@ if {[info exists ::env(ECO_ROUTE_LAYERS_TCL)]} {
   source $::env(ECO_ROUTE_LAYERS_TCL)
 }
 
-# Slew and setup repair
-# A level's own edits come after the incremental route starts, so that their new nets get routed.
+# Slew, setup and hold repair
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
-if {[info exists ::env(ECO_PRE_REPAIR_TCL)]} {
-  source $::env(ECO_PRE_REPAIR_TCL)
-}
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer"
 
-# A round whose edits change the clock tree skips the repair (ECO_REPAIR = 0): the new nets have no
-# extracted parasitics here, so the repair would read the tree's branches with wires missing. The
-# next round repairs from sign-off's parasitics of this one's layout, where it needs to.
-set repair 1
-if {[info exists ::env(ECO_REPAIR)]} {
-  set repair $::env(ECO_REPAIR)
+# Hold is repaired only if the fast corner falls under ECO_HOLD_MARGIN (5 ps unless set). On the
+# partition sign-off read +6.9 ps, and a 10 ps margin there would add buffers that fix nothing
+# sign-off sees.
+set hold_margin 5
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
 }
-if {$repair} {
-  repair_design -slew_margin 10
-  repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer"
-
-  # Hold is repaired only if the fast corner falls under ECO_HOLD_MARGIN (5 ps unless set). On the
-  # partition sign-off read +6.9 ps, and a 10 ps margin there would add buffers that fix nothing
-  # sign-off sees. Nets that a level's own edits add have no extracted parasitics here, so the top
-  # runs a second round on this one's layout.
-  set hold_margin 5
-  if {[info exists ::env(ECO_HOLD_MARGIN)]} {
-    set hold_margin $::env(ECO_HOLD_MARGIN)
-  }
-  report_worst_slack -min -digits 2
-  if {[worst_slack -min] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin
-  }
-} else {
-  puts "ECO: no repair in this round (ECO_REPAIR = 0)"
+report_worst_slack -min -digits 2
+if {[worst_slack -min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
 }
 
 # New, resized and moved cells
@@ -161,6 +144,19 @@ foreach net [$block getNets] {
 puts "ECO: wires of $changed nets removed for rerouting"
 
 global_route -end_incremental
+
+# Nothing to repair
+# A detailed route costs over half an hour here however small the change, so a round that changed
+# no cell and no net writes the routed layout back with its fill.
+if {![llength $changed_insts] && !$changed && ![llength $access_nets]} {
+  puts "ECO: no cell or net changed, the routed layout is kept"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  file copy -force $::env(RESULTS_DIR)/eco_source.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
 
 # A pin of an untouched net can lose its access point (DRT-1231), and the router stops. A second
 # detailed_route in the same session keeps the stopped route's markers and never clears them, so

@@ -24,7 +24,7 @@ export POST_FLOORPLAN_TCL = $(DWC_FLOW)/common/scan_swap.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DWC_FLOW)/common/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(DWC_FLOW)/common/post_place.tcl
+export POST_DETAIL_PLACE_TCL = $(DWC_FLOW)/dwc_part/post_place.tcl
 export PLACE_PINS_ARGS = -exclude left:* -exclude right:* -exclude top:*
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

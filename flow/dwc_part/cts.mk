@@ -8,4 +8,4 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -bu
 # Repair after the tree
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(DWC_FLOW)/common/post_cts.tcl
+export POST_CTS_TCL = $(DWC_FLOW)/dwc_part/post_cts.tcl

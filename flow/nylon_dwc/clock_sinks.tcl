@@ -1,14 +1,14 @@
-# Far clock sinks, on the routed top before the ECO's repair
+# Far clock sinks, after the tree's repair and legalization
 # The legalization after the tree's hold repair moved registers up to 84 um from the leaf that
 # clocks them, and the store's clock pin joined a leaf 80 um away. With sign-off's parasitics of
 # the fourth routed layout, such leaves read 62 to 83 ps of slew at their registers at SS, and
-# 175 ps at u_store.u_store0's clock pin. So each leaf with a sink over 60 ps at SS gives its sinks
-# more than 40 um from its buffer a BUFx12f of their own, at their mean position: the leaf then
-# drives one short load instead of them, and they get a driver beside them.
+# 175 ps at u_store.u_store0's clock pin. The leaves' clusters are at most 30 um across, so a sink
+# more than 40 um from its leaf's buffer was moved there after the tree. Each such group of sinks
+# gets a BUFx12f of its own at its mean position: the leaf then drives one short load instead of
+# them, and they get a driver beside them. The global route's repair then times them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set far_distance 40.0
-set slew_limit 60.0
 set far_buffers 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} continue
@@ -23,8 +23,7 @@ foreach inst [$block getInsts] {
   foreach term [$net getITerms] {
     if {$term eq $output} continue
     set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-    set slew [get_property $pin slew_max]
-    set worst [expr {max($worst, $slew)}]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
     set box [$term getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -34,7 +33,7 @@ foreach inst [$block getInsts] {
       set sum_y [expr {$sum_y + $y}]
     }
   }
-  if {$worst <= $slew_limit || ![llength $far]} continue
+  if {![llength $far]} continue
   set count [llength $far]
   set x [expr {$sum_x / $count / $dbu}]
   set y [expr {$sum_y / $count / $dbu}]
@@ -51,7 +50,7 @@ foreach inst [$block getInsts] {
       set new_buffer [[$term getInst] getName]
     }
   }
-  puts [format "Clock sinks: %s had %.1f ps at SS; %d sinks over %.0f um away get %s at (%.1f, %.1f)" \
+  puts [format "Clock sinks: %s (%.1f ps at SS, estimated), %d sinks over %.0f um away get %s at (%.1f, %.1f)" \
     [$inst getName] $worst $count $far_distance $new_buffer $x $y]
   incr far_buffers
 }

@@ -277,6 +277,16 @@ source $::env(DWC_FLOW)/nylon_dwc/leg_buffers.tcl
 
 source $::env(DWC_FLOW)/common/post_cts.tcl
 
+# Far clock sinks
+source $::env(DWC_FLOW)/nylon_dwc/clock_sinks.tcl
+source $::env(DWC_FLOW)/nylon_dwc/pre_detail_place.tcl
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
 # Links of the north partitions
 # The north partitions' clock and outputs reach them over the south ones on M7, about 160 um
 # with no row for a repeater. At the minimum width of 32 nm such a wire has about 2 kilohm, and

@@ -2,10 +2,11 @@
 # The north copies reach the strip over the south ones on M7, about 170 um with no row under the
 # wire, so that only the partition's own port driver can drive it. The top's sign-off of the
 # routed layout with the BUFx2 drivers that buffer_ports inserted read up to 490 ps of slew at the
-# far end (limit 320), and the north copy's tok_ready missed setup by 10.7 ps. The drivers of these
-# ports become BUFx12f before the ECO's repair, which then sizes what drives them. The scan outputs
+# far end (limit 320), and the north copy's tok_ready missed setup by 10.7 ps. The scan outputs
 # cross in the same way, and the top's sign-off of its second routed layout read 346 ps at the far
-# end of a north copy's scan_out[2] with its BUFx2 driver, so they get BUFx12f drivers as well.
+# end of a north copy's scan_out[2] with its BUFx2 driver. So the drivers of these ports become
+# BUFx12f on the placed design, ahead of the placement's setup repair, which then sizes what
+# drives them (post_place.tcl).
 set port_driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 if {$port_driver_master eq "NULL"} {
   utl::error FLW 961 "BUFx12f_ASAP7_75t_L is not in the libraries."
@@ -31,7 +32,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   $inst swapMaster $port_driver_master
   incr resized_port_drivers
 }
-puts "ECO: $resized_port_drivers output port drivers are [$port_driver_master getName]"
+puts "Port drivers: $resized_port_drivers output port drivers are [$port_driver_master getName]"
 if {$resized_port_drivers != 34} {
   utl::error FLW 964 "Expected 34 buffered outputs (28 result bits, res_valid, tok_ready, 4 scan outputs), found $resized_port_drivers."
 }

@@ -1,11 +1,12 @@
-# Clock entry buffer at the partition's clock pin, on the routed partition
-# The tree builder left clk_core with two loads, the root buffer clkbuf_0_clk_core about 140 um
+# Clock entry buffer at the partition's clock pin, on the built tree
+# The tree builder leaves clk_core with more than one load, such as the root buffer about 140 um
 # into the core and the first delay buffer of a balancing chain near the pin. Their branches part
-# at the pin, so in the top the clock link to the pin lies past the last point that the two
-# branches share, and its on-chip variation derate gets no reconvergence credit. The flat timing
-# of the routed top read func setup -1.6 ps at SS inside the north-east copy, whose link from the
-# strip is 164 um long, where the partition alone read +9.1 ps. One BUFx12f at the pin that drives
-# both branches makes the link common to every path in the partition, whatever the top's wire.
+# at the pin, so in the top the clock link to the pin lies past the last point that the branches
+# share, and its on-chip variation derate gets no reconvergence credit. The flat timing of a routed
+# top read func setup -1.6 ps at SS inside the north-east copy, whose link from the strip is 164 um
+# long, where the partition alone read +9.1 ps. One BUFx12f at the pin that drives every branch
+# makes the link common to every path in the partition, whatever the top's wire. It is inserted
+# right after the tree, ahead of the tree's repair and legalization (post_cts.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set entry_master BUFx12f_ASAP7_75t_L
@@ -18,8 +19,8 @@ set loads {}
 foreach term [$port_net getITerms] {
   lappend loads [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
 }
-if {[llength $loads] != 2} {
-  utl::error FLW 972 "clk_core drives [llength $loads] pins, where the tree left two branches."
+if {![llength $loads]} {
+  utl::error FLW 972 "clk_core drives no pin after the tree."
 }
 
 # At the pin, on the core's first row
