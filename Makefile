@@ -21,7 +21,11 @@ help:
 	@echo "make views       hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) under build/views"
 
 # CI
-ci: ci-function ci-partition ci-early
+# The function checks and the partition's placement need nothing from each other, so they run side
+# by side.
+ci:
+	$(MAKE) -j 2 ci-function ci-partition
+	$(MAKE) ci-early
 
 ci-function:
 	signoff run signoff/nylon_dwc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/nylon_dwc

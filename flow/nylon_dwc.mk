@@ -97,7 +97,8 @@ nylon_dwc-bumps: nylon_dwc-floorplan
 # Layout pictures, placed and routed
 nylon_dwc-route-picture:
 	klayout -zz -r $(NYLON_DWC_ROOT)/scripts/layout_picture.py -rd gds=$(NYLON_DWC_RESULTS)/6_final.gds \
-	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd layers=40,50,60,70 -rd png=$(NYLON_DWC_WORK)/nylon_dwc_route.png
+	  -rd lefs=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  -rd png=$(NYLON_DWC_WORK)/nylon_dwc_route.png
 
 nylon_dwc-picture:
 	DWC_PICTURE_ODB=$(NYLON_DWC_RESULTS)/3_place.odb DWC_PICTURE_PNG=$(NYLON_DWC_WORK)/nylon_dwc_place.png \
