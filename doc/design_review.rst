@@ -120,3 +120,12 @@ it. Run names are those of the testbench (``verification.rst``).
      - A flop outside reset records the address phase. Its data phase waits until reset ends and
        then gets ERROR.
      - The AHB reset run, with ``ahb_hready`` driven apart from ``ahb_hreadyout``.
+   * - R17
+     - An AHB reset just after the AHB side acknowledges a frame end clears the acknowledge while
+       the core still holds its request. With a synchronizer that resolves a cycle late, the
+       domain leaves reset with the request still seen, and DONE is set a second time.
+     - medium
+     - The frame-done acknowledge is kept through an AHB reset and falls only with the request.
+       It is never raised in reset, so a frame end that meets the reset sets DONE once afterwards.
+     - ``test=reset_ahb``, which resets the AHB domain at every ``clk_core`` offset from -2 to +4
+       around the acknowledge and counts the DONE sets of each frame.

@@ -295,8 +295,9 @@ Writing 1 to ``CTRL.START``:
 
 ``STATUS.BUSY`` is set from the completion of the START write until the core has sent the frame's
 last token and the AHB side has seen it. ``IRQ.DONE`` is set in the same cycle in which BUSY
-clears. Every frame sets DONE exactly once (with one exception under `Reset of one domain`_), and the order between a frame's end and an AHB access
-is the order of the AHB cycles in which they are seen.
+clears. Every frame that ends sets DONE exactly once, also when the AHB domain is reset around its
+end, and the order between a frame's end and an AHB access is the order of the AHB cycles in which
+they are seen.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -337,10 +338,9 @@ leaves reset works normally.
 
 **AHB domain alone** (``rst_ahb_n``). Registers return to their reset values, and the holding
 registers are cleared. ``irq`` is low. A running frame carries on with the geometry and store that
-it started with, and its end sets ``IRQ.DONE`` as usual. If the AHB reset comes within about one
-core cycle of the AHB side acknowledging a frame end, DONE can be set a second time after the
-reset. ``STATUS.BUSY`` and ``STATUS.ACTIVE``
-show the core's state. During the assertion of ``rst_ahb_n``, ``ahb_hreadyout`` is high, as the
+it started with, and its end sets ``IRQ.DONE`` as usual. A frame end that the AHB side had
+acknowledged before the reset does not set DONE again after it, and one that meets the reset sets
+DONE once afterwards. ``STATUS.BUSY`` and ``STATUS.ACTIVE`` show the core's state. During the assertion of ``rst_ahb_n``, ``ahb_hreadyout`` is high, as the
 AHB-Lite protocol requires. An address phase that selects this slave while the domain is still in
 reset (in the cycles after ``rst_ahb_n`` rises) is held with ``ahb_hreadyout`` low until the domain
 leaves reset, and then gets ERROR. It has no other effect.

@@ -352,12 +352,13 @@ finds raised, until the request falls, so a request is never carried out twice. 
 keeps its request raised until the core answers, and answers ERROR by itself only after four AHB
 cycles of CORE_RESET. Four AHB cycles (13.5 ns) are more than the request's round trip through
 the synchronizers, so an ERROR always means that the entry was not written or the frame did not
-start. A reset of the AHB side drops its request and its acknowledge, and the core side sees both
-fall as in a normal handshake.
+start. A reset of the AHB side drops its command request, and the core side sees it fall as in a
+normal handshake.
 
-One corner is left. If the AHB domain is reset within about one core cycle of acknowledging a
-frame end, DONE can be set again after the reset. Software that resets the AHB domain during a
-frame should therefore clear ``IRQ.DONE`` once more after reading it.
+The AHB side's frame-done acknowledge is kept through an AHB reset and falls only with the core's
+request. It is never raised during the reset. A frame end acknowledged before the reset therefore
+does not set DONE again after it, however late the synchronizers resolve, and a frame end that
+meets the reset sets DONE once when the domain leaves reset.
 
 In the SDC each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core period,
 with ``set_false_path -hold``, and the reset ports likewise.
@@ -506,6 +507,14 @@ change needs a reason from a report, a review or a failing test. Changes since:
   ``u_part2``, which have no timing arc in the partition's views. The bench, coverage and
   mutants passed on it (both runs of ``signoff run --only design,bench`` and
   ``--only coverage,mutants``).
+* ``dwc_ahb_slave``: the frame-done acknowledge (``done_ack_q``) is kept through an AHB reset
+  and falls only with the core's request (design review R17). Reason: an AHB reset just after the
+  acknowledge cleared it while the core still held its request, and a synchronizer that resolves
+  a cycle late then let DONE be set a second time after the reset, for a frame that had already
+  set it. The bench's AHB reset run now resets the domain at every ``clk_core`` offset from -2 to
+  +4 around the acknowledge and counts one DONE set per frame. It passed before the change as
+  well, since RTL simulation does not model the late resolution, so the reason is the review's.
+  The bench passed on the change.
 
 .. list-table::
    :header-rows: 1

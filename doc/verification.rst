@@ -161,7 +161,8 @@ Each run is one plusargs entry. The bench runs from the repository root, with
      - ``rst_ahb_n`` alone, four times during a frame. Address phases on the first and second
        edge after ``rst_ahb_n`` rises (ERROR, no effect) and on the third (OKAY), register reset
        values, cleared holding registers, and a reset that meets a waiting store write. The frame
-       carries on, sets DONE, and the next frame reads the store loaded across the resets.
+       carries on, sets DONE, and the next frame reads the store loaded across the resets. The
+       run then places resets at a frame end, as described below.
      - none
      - R6, R7, R16
    * - ``+test=ahb``
@@ -192,6 +193,79 @@ BUSY. A stream of forty back-to-back writes of 1 to ``IRQ.DONE`` covers a frame 
 holds the last result token until the stream runs), and ``irq`` must be seen high during the
 stream. A stream of forty ``STATUS`` reads covers another frame end. Two STARTs are issued back
 to back, and the second must get ERROR without changing ``CTRL.IRQ_EN``.
+
+AHB reset at a frame end
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB side sets ``IRQ.DONE`` at the ``clk_ahb`` edge at which it acknowledges the core's frame
+done request. If an AHB reset cleared that acknowledge while the core still held its request,
+DONE would be set a second time when the domain leaves reset, and software could not tell such a
+set from a real one. The bench expects exactly one set per frame wherever the reset falls.
+
+These frames run at the end of ``+test=reset_ahb``, and alone with ``+test=reset_ahb_done``. Each
+is W = 4, H = 1, G = 1, the smallest geometry. Both stores hold the same coefficients and neither
+stream has gaps, so every frame ends with the same timing. A first frame without a reset finds
+the acknowledge as the ``clk_ahb`` edge at which ``irq`` rises, counted from the first
+``clk_ahb`` edge after the last result token. The bench checks that this first edge follows the
+last token by the same time in every later frame. Seven frames then pulse ``rst_ahb_n`` low for
+half a ``clk_core`` cycle. The pulse starts 0.1 ns after the acknowledge edge moved by -2 to +4
+``clk_core`` cycles, so it never meets an edge of either clock. A pulse that holds no
+``clk_ahb`` edge is the shortest reset, and the domain leaves it soonest. After the reset, the
+bench writes ``CTRL.IRQ_EN`` and the geometry again, as software would, and waits 20 ``clk_ahb``
+cycles.
+
+DONE sets are counted as rising edges of ``irq``, sampled 0.05 ns after every ``clk_ahb`` edge,
+from the START to the end of that wait. ``CTRL.IRQ_EN`` is set except during the reset, and DONE
+is cleared only after the count. A set before the reset is therefore seen before the reset pulls
+``irq`` low, and a set after it is seen once IRQ_EN is written again. A frame fails when the count
+is not one. Each frame must also end with ``IRQ.DONE`` equal to ``irq`` and BUSY clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 18 22
+
+   * - Offset (``clk_core`` cycles)
+     - ``rst_ahb_n`` falls, from the acknowledge edge
+     - DONE sets
+     - Result
+   * - -2
+     - -1.58 ns
+     - 1
+     - pass
+   * - -1
+     - -0.74 ns
+     - 1
+     - pass
+   * - 0
+     - +0.10 ns
+     - 1
+     - pass
+   * - +1
+     - +0.94 ns
+     - 1
+     - pass
+   * - +2
+     - +1.78 ns
+     - 1
+     - pass
+   * - +3
+     - +2.63 ns
+     - 1
+     - pass
+   * - +4
+     - +3.47 ns
+     - 1
+     - pass
+
+At -2 and -1 the reset comes before the acknowledge, and DONE is set once after the reset. From
+0 on, DONE is set before the reset and not again. The table holds for the RTL before and after the
+acknowledge was made to survive the reset (Nylon-DWC plan, *RTL freeze*). Before, the
+acknowledge was cleared at the first ``clk_ahb`` edge in reset, and the request was seen low at
+the second edge after the acknowledge, one edge before the domain left reset. A synchronizer that
+resolves a cycle late takes that edge, and RTL simulation does not model it, so this run can pass
+on a design that has the fault. To check that the count sees a second set, we ran a copy of the
+old RTL in which the core drops its request only after seeing the acknowledge for eight cycles.
+Offsets 0 to +4 then counted two sets each, and the run failed.
 
 Figures
 -------
@@ -268,8 +342,8 @@ Where the specification leaves a detail open, the bench takes the reading below.
   ERROR must mean that the entry was not written. A later frame reads the entry.
 * The outcome of a store write that meets an AHB reset is not specified. The bench writes that
   entry again before it is used, and every other entry must be intact.
-* The AHB resets fall in the middle of a frame, away from the corner in which DONE can be set a
-  second time.
+* An AHB reset near the acknowledge of a frame end must not set DONE a second time. The bench
+  expects exactly one set per frame (see `AHB reset at a frame end`_).
 
 Each check above has been seen to fail once, by running a copy of the bench with one fault put in
 (a flipped result bit, rounding left out of the model, ``s_axis_tready`` seen high in reset, an

@@ -306,12 +306,12 @@ module dwc_ahb_slave (
   end
 
   // Frame done handshake
+  // The acknowledge survives an AHB reset and falls only with the request. Cleared by the reset,
+  // it let a request that the core still held set DONE again after the reset, for a frame that
+  // had already set it. During reset it is never raised, so a frame end that meets the reset
+  // sets DONE once afterwards.
   always_ff @(posedge clk_ahb) begin
-    if (!rst_n) begin
-      done_ack_q <= 1'b0;
-    end else begin
-      done_ack_q <= done_seen;
-    end
+    done_ack_q <= done_seen & (done_ack_q | rst_n);
   end
 
   // Busy view

@@ -1875,6 +1875,139 @@ module nylon_dwc_tb;
     run_frame();
   endtask
 
+  // AHB reset around the acknowledge of a frame end
+  logic done_counting = 1'b0;
+  int   done_sets = 0;
+  logic irq_after_edge = 1'b0;
+
+  // irq is sampled 0.05 ns after each edge, because a reset that follows a set can pull it low
+  // again within a fraction of a cycle.
+  always @(posedge clk_ahb) begin : done_count
+    #0.05;
+    if (done_counting && irq && !irq_after_edge)
+      done_sets++;
+    irq_after_edge = irq;
+  end
+
+  // One frame of W = 4, H = 1, G = 1, with every DONE set counted on irq. The acknowledge is the
+  // clk_ahb edge at which irq rises in the frame without a reset, counted from the first clk_ahb
+  // edge after the last result token. That edge keeps the same phase to clk_core in every frame,
+  // so the count found once holds for all of them. The reset falls 0.1 ns after the acknowledge
+  // edge plus the offset, to keep it off the edges of both clocks.
+  task automatic done_frame(input logic with_reset, input int offset, inout int ack_edges,
+                            inout realtime phase, output int sets);
+    int completed;
+    realtime last_token;
+    realtime first_edge;
+    realtime lag;
+    logic [31:0] value;
+    completed = frames_completed;
+    done_sets = 0;
+    done_counting = 1'b1;
+    start_frame();
+    send_frame();
+    wait (frames_completed == completed + 1);
+    last_token = $realtime;
+    @(posedge clk_ahb);
+    first_edge = $realtime;
+    lag = first_edge - last_token;
+
+    if (!with_reset) begin
+      phase = lag;
+      ack_edges = 0;
+      #0.1;
+      while (!irq) begin
+        @(posedge clk_ahb);
+        #0.1;
+        ack_edges++;
+        if (ack_edges > 40)
+          fatal("bench: irq never rose in the reference frame");
+      end
+    end else begin
+      if (lag > phase + 0.002 || lag < phase - 0.002)
+        error($sformatf("bench: clk_ahb edge %0.3f ns after the last result token, not %0.3f ns",
+                        lag, phase));
+      #(ack_edges * AHB_PERIOD_NS + offset * core_period_ns + 0.1);
+
+      // A pulse of half a clk_core cycle falls between two clk_ahb edges. It is the shortest
+      // reset, and the domain leaves it soonest, while the core may still hold its request.
+      rst_ahb_n = 1'b0;
+      clear_ahb_models();
+      #(core_period_ns / 2.0);
+      rst_ahb_n = 1'b1;
+
+      // registers back as software sets them
+      // The model takes IRQ_EN first, because a DONE set after the reset raises irq at the write's
+      // first data-phase edge, one edge before the response.
+      ahb_idle(3);
+      irq_enable_model = 1'b1;
+      reg_write(CTRL, 32'h2, 1'b0);
+      set_geometry(4, 1, 1);
+    end
+
+    ahb_idle(20);
+    done_counting = 1'b0;
+    sets = done_sets;
+
+    // IRQ read against irq, then DONE cleared
+    reg_read(IRQ, value);
+    if (value[0] !== irq)
+      error($sformatf("IRQ.DONE reads %0d with irq %0d and CTRL.IRQ_EN set", value[0], irq));
+    reg_write(IRQ, 32'd1, 1'b0);
+    ahb_idle(1);
+    irq_quiet = 1'b1;
+    reg_check(IRQ, 32'd0);
+    reg_read(STATUS, value);
+    if (value[0])
+      error("STATUS.BUSY still set after the frame end");
+  endtask
+
+  task automatic test_reset_ahb_done();
+    logic [127:0] entries [16];
+    int ack_edges;
+    int sets;
+    realtime phase;
+    string failing;
+
+    // streams without gaps, so that every frame keeps the same timing
+    input_gap_percent = 0;
+    ready_percent = 100;
+
+    // same entries in both stores
+    reg_write(CTRL, 32'h2, 1'b0);
+    for (int c = 0; c < 16; c++) begin
+      random_entry(COEF_RANDOM, entries[c]);
+      write_entry(c, entries[c]);
+    end
+    set_geometry(4, 1, 1);
+    new_frame(4, 1, 1);
+    fill(FRAME_DENSE);
+    encode_source();
+
+    // reference frame
+    ack_edges = 0;
+    phase = 0.0;
+    done_frame(1'b0, 0, ack_edges, phase, sets);
+    $display("reference frame: acknowledge at clk_ahb edge %0d after the last result token",
+             ack_edges);
+    if (sets != 1)
+      error($sformatf("reference frame without a reset set DONE %0d times", sets));
+    for (int c = 0; c < 16; c++)
+      write_entry(c, entries[c]);
+
+    // offsets in clk_core cycles from the acknowledge edge
+    failing = "";
+    for (int offset = -2; offset <= 4; offset++) begin
+      done_frame(1'b1, offset, ack_edges, phase, sets);
+      $display("rst_ahb_n at offset %0d: DONE set %0d times, %s", offset, sets,
+               (sets == 1) ? "PASS" : "FAIL");
+      if (sets != 1)
+        failing = $sformatf("%s %0d", failing, offset);
+    end
+    if (failing != "")
+      error($sformatf("DONE not set exactly once with rst_ahb_n at offsets%s", failing));
+  endtask
+
   // Register map, ERROR cases and requests that meet
   task automatic test_ahb();
     int id [8];
@@ -2278,7 +2411,12 @@ module nylon_dwc_tb;
       "coeff": test_coefficients();
       "groups": test_groups();
       "reset_core": test_reset_core();
-      "reset_ahb": test_reset_ahb();
+      // Sign-off takes at most twelve runs, so the resets at a frame end share this one.
+      "reset_ahb": begin
+        test_reset_ahb();
+        test_reset_ahb_done();
+      end
+      "reset_ahb_done": test_reset_ahb_done();
       "ahb": test_ahb();
       "malformed": test_malformed();
       "vectors": test_vectors();
