@@ -140,18 +140,75 @@ nylon_dwc-eco-round:
 	  { test -s $(NYLON_DWC_RESULTS)/eco_access_nets.txt && $(NYLON_DWC_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_access; }
 	$(NYLON_DWC_ORFS) do-6_report do-gds
 
-# Hand-off views of both levels, from the final layouts; a view that is not built stops it
+# Hand-off views of both levels, from the final layouts and their sign-off runs; a view that is not
+# built stops it
 VIEWS = build/views
+VIEWS_WORK = $(VIEWS)-work
+NYLON_DWC_BUMPS = $(NYLON_DWC_WORK)/bumps.csv
+VIEWS_CORNERS = SS FF TT
+
+.PHONY: views-only nylon_dwc-views
 
 views: signoff-nylon_dwc
-	mkdir -p $(VIEWS)
+	$(MAKE) views-only
+
+# The top's timing models, one corner a session with the partition's views of that corner, from
+# sign-off's parasitics and the func mode's SDC without the port drivers. The slow session also
+# writes the abstract, whose supply pins carry the M9 straps that the bumps land on.
+NYLON_DWC_VIEWS_RUN = taskset -c $(NYLON_DWC_CPUS) env SIGNOFF_MODE=func NYLON_DWC_TIMING_MODEL=1 DWC_VIEWS_STEP=model \
+	DWC_VIEWS_ODB=$(NYLON_DWC_FINAL)/6_final.odb DWC_VIEWS_PART=$(DWC_PART_FINAL) \
+	DWC_VIEWS_SDC=$(abspath constraints/nylon_dwc.sdc) DWC_VIEWS_OUT=$(VIEWS)
+
+nylon_dwc-views:
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	rm -f $(VIEWS)/nylon_dwc.lef $(VIEWS)/nylon_dwc_*.lib
+	for corner in $(VIEWS_CORNERS); do \
+	  lef=; [ $$corner = SS ] && lef=$(VIEWS)/nylon_dwc.lef; \
+	  $(NYLON_DWC_VIEWS_RUN) DWC_VIEWS_CORNER=$$corner DWC_VIEWS_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef DWC_VIEWS_LEF=$$lef \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/nylon_dwc_views.tcl > $(VIEWS_WORK)/nylon_dwc_$$corner.log 2>&1 \
+	    || { tail -5 $(VIEWS_WORK)/nylon_dwc_$$corner.log; exit 1; }; \
+	done
+	for view in nylon_dwc.lef nylon_dwc_slow.lib nylon_dwc_fast.lib nylon_dwc_typical.lib; do \
+	  test -s $(VIEWS)/$$view || { echo "$(VIEWS)/$$view was not written"; exit 1; }; \
+	done
+
+views-only: nylon_dwc-views
+	mkdir -p $(VIEWS)/reports
+
+	# Partition
 	cp $(DWC_PART_FINAL)/6_final.gds $(VIEWS)/dwc_part.gds
 	cp $(DWC_PART_FINAL)/dwc_part.lef $(VIEWS)/dwc_part.lef
-	for corner in slow typical fast; do cp $(DWC_PART_FINAL)/dwc_part_$$corner.lib $(VIEWS)/; done
+	for corner in slow typical fast; do cp $(DWC_PART_FINAL)/dwc_part_$$corner.lib $(VIEWS)/ || exit 1; done
 	cp $(DWC_PART_FINAL)/6_final.v $(VIEWS)/dwc_part.v
-	cp $(DWC_PART_FINAL)/6_final.spef $(VIEWS)/dwc_part.spef
+	for corner in SS FF; do cp $(PART_SIGNOFF)/parasitics/$$corner.spef $(VIEWS)/dwc_part_$$corner.spef || exit 1; done
+
+	# Top
 	cp $(NYLON_DWC_FINAL)/6_final.gds $(VIEWS)/nylon_dwc.gds
 	cp $(NYLON_DWC_FINAL)/6_final.v $(VIEWS)/nylon_dwc.v
-	cp $(NYLON_DWC_FINAL)/6_final.spef $(VIEWS)/nylon_dwc.spef
-	cp constraints/nylon_dwc.sdc constraints/dwc_part.sdc $(VIEWS)/
-	cp $(NYLON_DWC_WORK)/bumps.csv $(VIEWS)/bumps.csv
+	for corner in SS FF; do cp $(TOP_SIGNOFF)/parasitics/$$corner.spef $(VIEWS)/nylon_dwc_$$corner.spef || exit 1; done
+	cp $(NYLON_DWC_BUMPS) $(VIEWS)/bumps.csv
+
+	# Constraints by mode
+	for level in nylon_dwc dwc_part; do \
+	  for mode in func shift; do \
+	    { echo "# $$level, $$mode mode: constraints/$$level.sdc with SIGNOFF_MODE set, written by make views"; \
+	      echo "set ::env(SIGNOFF_MODE) $$mode"; cat constraints/$$level.sdc; } > $(VIEWS)/$${level}_$$mode.sdc || exit 1; \
+	  done; \
+	done
+
+	# Peak-workload IR, per copy, and its drop maps
+	python3 scripts/ir_total.py $(IR_PART_REPORT) $(IR_TOP_REPORT) | tee $(VIEWS)/reports/ir_peak.txt; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/ir_picture.py $(PART_SIGNOFF) $(VIEWS)/reports/ir_dwc_part.png | tee -a $(VIEWS)/reports/ir_peak.txt; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/ir_picture.py $(TOP_SIGNOFF) $(VIEWS)/reports/ir_nylon_dwc.png | tee -a $(VIEWS)/reports/ir_peak.txt; test $${PIPESTATUS[0]} -eq 0
+
+	# Power of the peak workload and of the sparse run
+	cp $(PART_SIGNOFF)/report.json $(VIEWS)/reports/dwc_part_signoff.json
+	cp $(TOP_SIGNOFF)/report.json $(VIEWS)/reports/nylon_dwc_signoff.json
+	cp $(PART_SIGNOFF)/power/instances.tsv $(VIEWS)/reports/dwc_part_power_peak.tsv
+	cp $(TOP_SIGNOFF)/power/instances.tsv $(VIEWS)/reports/nylon_dwc_power_peak.tsv
+	cp $(POWER_PART_SPARSE)/report.json $(VIEWS)/reports/dwc_part_sparse.json
+	cp $(POWER_TOP_SPARSE)/report.json $(VIEWS)/reports/nylon_dwc_sparse.json
+	cp $(POWER_PART_SPARSE)/power/instances.tsv $(VIEWS)/reports/dwc_part_power_sparse.tsv
+	cp $(POWER_TOP_SPARSE)/power/instances.tsv $(VIEWS)/reports/nylon_dwc_power_sparse.tsv
+	python3 scripts/power_sparse.py $(PART_SIGNOFF) $(POWER_PART_SPARSE) $(TOP_SIGNOFF) $(POWER_TOP_SPARSE) \
+	  | tee $(VIEWS)/reports/power_sparse.txt; test $${PIPESTATUS[0]} -eq 0

@@ -7,42 +7,218 @@ integration needs to know beyond the ports and registers of ``interface.rst``.
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views/`` from one layout run, after the
-sign-off runs of both levels:
+``make views`` runs the sign-off of both levels and then writes the hand-off views under
+``build/views/`` from the layouts after each level's closing ECO (variant ``eco`` of each level,
+``DWC_PART_FINAL`` and ``NYLON_DWC_FINAL`` in the Makefile) and from those sign-off runs. Every
+view is checked to exist, so a view that cannot be built stops ``make``. ``make views-only``
+writes the same views without running sign-off first, from the folders named by
+``DWC_PART_FINAL``, ``NYLON_DWC_FINAL``, ``PART_SIGNOFF`` and ``TOP_SIGNOFF``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 38 62
 
    * - View
      - Contents
-   * - ``nylon_dwc.gds``, ``dwc_part.gds``
-     - Layouts of the top and of the partition.
-   * - ``dwc_part.lef``
-     - Abstract of the partition.
+   * - ``nylon_dwc.gds``
+     - Layout of the top, with the partition's layout merged in by the flow.
+   * - ``nylon_dwc.lef``
+     - Abstract of the top, with every layer obstructed over the outline. Its ``VDD`` and ``VSS``
+       pins carry the whole grid, the M9 straps under the bumps included.
+   * - ``nylon_dwc_slow.lib``, ``nylon_dwc_typical.lib``, ``nylon_dwc_fast.lib``
+     - Timing models of the top at SS, TT and FF in the functional mode, each written in an
+       OpenROAD session with one corner loaded. The session reads the partition's models and the
+       memories' Liberty of that corner and sign-off's parasitics of the top.
+   * - ``dwc_part.gds``, ``dwc_part.lef``
+     - Layout and abstract of the partition.
    * - ``dwc_part_slow.lib``, ``dwc_part_typical.lib``, ``dwc_part_fast.lib``
-     - Timing models of the partition at SS (0.63 V, 100 C), TT and FF, each written in a session
-       with one corner loaded.
+     - Timing models of the partition, written by ``dwc_part-views``.
    * - ``nylon_dwc.v``, ``dwc_part.v``
      - Final netlists.
-   * - ``nylon_dwc.spef``, ``dwc_part.spef``
-     - Extracted parasitics of the flow.
-   * - ``nylon_dwc.sdc``, ``dwc_part.sdc``
-     - Constraints of both modes, selected by ``SIGNOFF_MODE`` (``func`` or ``shift``).
+   * - ``nylon_dwc_SS.spef``, ``nylon_dwc_FF.spef``, ``dwc_part_SS.spef``, ``dwc_part_FF.spef``
+     - Sign-off's parasitics at both extraction corners. ASAP7 has one set of extraction rules, so
+       the two files of a level are equal.
+   * - ``nylon_dwc_func.sdc``, ``nylon_dwc_shift.sdc``, ``dwc_part_func.sdc``, ``dwc_part_shift.sdc``
+     - The committed constraints with ``SIGNOFF_MODE`` set to the mode.
    * - ``bumps.csv``
-     - The bump map (also committed as ``signoff/nylon_dwc_bumps.csv``, with its IR sources in
-       ``signoff/nylon_dwc_bumps.toml``): one row per bump with its net, centre and pad size.
+     - The bump map as rebuilt (committed as ``signoff/nylon_dwc_bumps.csv``): one row per bump
+       with its net, centre and pad size.
+   * - ``reports/ir_peak.txt``, ``reports/ir_nylon_dwc.png``, ``reports/ir_dwc_part.png``
+     - The peak workload's static IR drop per rail and copy, and drop maps of both levels.
+   * - ``reports/*_signoff.json``, ``reports/*_sparse.json``, ``reports/*_power_*.tsv``,
+       ``reports/power_sparse.txt``
+     - Sign-off's reports and per-instance power of the peak workload, the same for the sparse run
+       of ``make check-power``, and the comparison of the two.
 
-The layouts are those after each level's closing ECO: variant ``eco2`` of the partition, whose
-second round adds the clock entry buffer at its clock pin, and variant ``eco5`` of the top, whose
-third round reads the partition's final views and makes the edits that flat timing asked for.
-The partition's pins and outline are those of the views on which the top was laid out. The peak
-workload's IR result is the ``ir`` check of each level's sign-off run (``build/signoff/NAME/ir/``), summed by
-``make check-ir``. The top's own abstract and timing models are not written, since the block is
-integrated as its GDS.
+The timing models are written from the SDC with ``NYLON_DWC_TIMING_MODEL`` set, which leaves out
+the port drivers, because ``write_timing_model`` would count them into every arc. They carry no
+OCV derate either, since ``write_timing_model`` leaves the SDC's derates out, so the chip applies
+its own. Each output has one clock-to-output arc, from its longest path. Hold at the block's
+outputs must therefore be checked against the shortest paths, which only the routed top gives.
 
-Figures that rest on the SRAM macros are estimates, because the kit's macros have a typical
-timing view only and their power is the Liberty's flat per-edge energy.
+``make check-views`` reads each model back into OpenSTA as a black box in a wrapper with the
+top's ports. The wrapper gets the SDC's clocks, drivers, loads and port delays, with each delay
+moved by the clock arrival at its reference register. The routed top is timed in OpenROAD with
+sign-off's parasitics and the same constraints, also without derates, and the worst slack of every
+constrained port is compared at SS and FF. Input setup and hold and output setup must agree
+within 10 ps, which covers the input slew that the model's scalar constraints do not see. Output
+hold is printed only. ``make check-views-drivers`` writes a slow model with the port drivers in
+and passes only if ``check-views`` rejects it.
+
+On the signed-off layouts of commit f33ee0c (partition ``eco2``, top ``eco5``, built before the
+flow's structure changed) the check gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Corner
+     - Check
+     - Worst slack, layout (ps)
+     - Worst slack, model (ps)
+     - Largest difference (ps)
+     - Ports
+   * - SS
+     - input setup
+     - 89.4
+     - 89.4
+     - 9.8
+     - 203
+   * - SS
+     - input hold
+     - 62.9
+     - 61.4
+     - -9.1
+     - 203
+   * - SS
+     - output setup
+     - 199.3
+     - 203.2
+     - 4.9
+     - 164
+   * - SS
+     - output hold
+     - 80.9
+     - 104.1
+     - 220.2 (not judged)
+     - 164
+   * - FF
+     - input setup
+     - 204.2
+     - 204.4
+     - 3.6
+     - 203
+   * - FF
+     - input hold
+     - 28.5
+     - 26.1
+     - -3.9
+     - 203
+   * - FF
+     - output setup
+     - 318.4
+     - 320.2
+     - 2.5
+     - 164
+   * - FF
+     - output hold
+     - 32.8
+     - 44.4
+     - 112.4 (not judged)
+     - 164
+
+The largest input differences are on ``ahb_hwdata``, whose nets are long. The largest output hold
+difference is on ``ahb_hrdata[2]``, whose read data mux has paths of very different length. The
+slow model written with the drivers in differed by up to 47 ps on ``ahb_hwdata`` and failed.
+
+IR drop at the peak workload
+----------------------------
+
+A cell in a partition copy sees the top's drop at the copy's supply pins plus the copy's own drop.
+``make check-ir`` (``scripts/ir_total.py``) takes both from the sign-off runs of the peak workload.
+The top's drop at a copy is the solver's voltage at the copy's supply terminal in
+``build/signoff/nylon_dwc/ir/NET.voltage.csv``, which joins every pin shape of the copy. The
+copy's own drop is the partition run's worst drop, scaled to the power that the top's power check
+gives each copy. Every figure is taken at 1.25 times, and must stay under 3%. A missing report,
+rail, copy or figure fails the check, and ``make check-ir-fails`` shows it failing on a case in
+``tests/cases/ir_copy_over_limit`` with one copy over the limit.
+
+On the same layouts of commit f33ee0c, with the runs ``test=workload`` at both levels (167.79 mW in all,
+33.62 mW for each copy) and a supply of 0.7 V, the figures in percent of the supply were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 18 18 18
+
+   * - Rail
+     - Where
+     - Top at the pins (%)
+     - Copy's own (%)
+     - Sum (%)
+     - At 1.25 times (%)
+   * - VDD
+     - top logic
+     - 0.935
+     -
+     - 0.935
+     - 1.169
+   * - VDD
+     - ``u_part0``
+     - 0.802
+     - 0.168
+     - 0.970
+     - 1.213
+   * - VDD
+     - ``u_part1``
+     - 0.760
+     - 0.168
+     - 0.929
+     - 1.161
+   * - VDD
+     - ``u_part2``
+     - 0.706
+     - 0.168
+     - 0.874
+     - 1.093
+   * - VDD
+     - ``u_part3``
+     - 0.893
+     - 0.168
+     - 1.062
+     - 1.327
+   * - VSS
+     - top logic
+     - 0.939
+     -
+     - 0.939
+     - 1.174
+   * - VSS
+     - ``u_part0``
+     - 0.675
+     - 0.177
+     - 0.852
+     - 1.065
+   * - VSS
+     - ``u_part1``
+     - 0.833
+     - 0.177
+     - 1.010
+     - 1.263
+   * - VSS
+     - ``u_part2``
+     - 0.757
+     - 0.177
+     - 0.934
+     - 1.168
+   * - VSS
+     - ``u_part3``
+     - 0.757
+     - 0.177
+     - 0.934
+     - 1.167
+
+The drop maps show each supply terminal's drop, so a copy appears as one point at its centre. The
+power of the memories is an estimate, because the kit's macros state only a flat energy per edge.
 
 Clocks and resets
 -----------------

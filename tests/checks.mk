@@ -13,7 +13,7 @@ PART_FINAL ?= $(PART_RESULTS)/6_final.v
 TOP_FINAL ?= $(TOP_RESULTS)/6_final.v
 MACRO_MODELS ?= $(CHECKS_ROOT)/tb/macros/fakeram_256x128.v $(CHECKS_ROOT)/tb/macros/fakeregfile_128x64.v
 
-.PHONY: check-scan check-xprop check-flat check-slvt check-ir check-latency check-power
+.PHONY: check-scan check-xprop check-flat check-slvt check-ir check-ir-fails check-latency check-power check-views check-views-drivers
 
 # Cell models
 # The kit's Verilog models are RVT only, so the LVT and SLVT cells get renamed copies here. Their
@@ -93,6 +93,15 @@ IR_TOP_REPORT ?= $(TOP_SIGNOFF)/report.json
 check-ir:
 	python3 $(CHECKS_ROOT)/scripts/ir_total.py $(IR_PART_REPORT) $(IR_TOP_REPORT)
 
+# The same sums on reports in which one copy's pins drop too far; this passes only when they fail.
+IR_FAULT = $(CHECKS_ROOT)/tests/cases/ir_copy_over_limit
+
+check-ir-fails:
+	mkdir -p $(CHECKS_WORK)
+	! python3 $(CHECKS_ROOT)/scripts/ir_total.py $(IR_FAULT)/dwc_part/report.json $(IR_FAULT)/nylon_dwc/report.json \
+	  > $(CHECKS_WORK)/ir_fault.log 2>&1 || { cat $(CHECKS_WORK)/ir_fault.log; exit 1; }
+	grep '^IR FAIL: VDD u_part2' $(CHECKS_WORK)/ir_fault.log
+
 # Worst latency of sparse windows over the testbench's runs
 LATENCY_RUNS ?= sparse workload random backpressure coeff groups reset_core reset_ahb ahb malformed vectors
 
@@ -110,3 +119,45 @@ check-power:
 	-cd $(CHECKS_ROOT) && signoff run tests/power/nylon_dwc_sparse.toml --only power,ir -j 2 --out $(POWER_TOP_SPARSE)
 	python3 $(CHECKS_ROOT)/scripts/power_sparse.py $(PART_SIGNOFF) $(POWER_PART_SPARSE) $(TOP_SIGNOFF) $(POWER_TOP_SPARSE)
 	python3 $(CHECKS_ROOT)/scripts/ir_total.py --run sparse $(POWER_PART_SPARSE)/report.json $(POWER_TOP_SPARSE)/report.json
+
+# The top's timing models read back as a black box, port by port against the routed top at SS and
+# FF. Both sides keep the SDC's port drivers and loads and leave out its derates, which
+# write_timing_model does not carry. The tolerance covers the input slew that the model's scalar
+# constraints cannot see.
+VIEWS_CHECK_MODELS ?= $(VIEWS)
+VIEWS_CHECK_WORK = $(CHECKS_WORK)/views
+VIEWS_CHECK_CORNERS = SS:slow FF:fast
+VIEWS_TOLERANCE_PS = 10
+VIEWS_CHECK_RUN = taskset -c $(NYLON_DWC_CPUS) env SIGNOFF_MODE=func DWC_VIEWS_ODB=$(NYLON_DWC_FINAL)/6_final.odb \
+	DWC_VIEWS_PART=$(DWC_PART_FINAL) DWC_VIEWS_SDC=$(CHECKS_ROOT)/constraints/nylon_dwc.sdc
+
+check-views:
+	mkdir -p $(VIEWS_CHECK_WORK)
+	@failed=0; \
+	for entry in $(VIEWS_CHECK_CORNERS); do \
+	  corner=$${entry%%:*}; role=$${entry#*:}; \
+	  rm -f $(VIEWS_CHECK_WORK)/reference_$$corner.tsv $(VIEWS_CHECK_WORK)/budgets_$$corner.tcl; \
+	  $(VIEWS_CHECK_RUN) DWC_VIEWS_STEP=reference DWC_VIEWS_CORNER=$$corner DWC_VIEWS_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
+	    DWC_VIEWS_OUT=$(VIEWS_CHECK_WORK) openroad -no_init -no_splash -threads 2 -exit $(CHECKS_ROOT)/scripts/nylon_dwc_views.tcl \
+	    > $(VIEWS_CHECK_WORK)/reference_$$corner.log 2>&1 || { echo "VIEWS FAIL: see $(VIEWS_CHECK_WORK)/reference_$$corner.log"; failed=1; continue; }; \
+	  log=$(VIEWS_CHECK_WORK)/check_$$corner.log; \
+	  printf 'set argv {%s %s %s %s}\nsource {%s}\n' $$corner $(VIEWS_CHECK_MODELS)/nylon_dwc_$$role.lib $(VIEWS_CHECK_WORK) \
+	    $(VIEWS_TOLERANCE_PS) $(CHECKS_ROOT)/scripts/view_check.tcl > $(VIEWS_CHECK_WORK)/check_$$corner.tcl; \
+	  taskset -c $(NYLON_DWC_CPUS) sta -no_init -no_splash -threads 2 -exit $(VIEWS_CHECK_WORK)/check_$$corner.tcl > $$log 2>&1 || failed=1; \
+	  sed -n '/^corner/,$$p' $$log; \
+	  grep -q '^VIEWS PASS' $$log || { grep -q '^VIEWS FAIL' $$log || echo "VIEWS FAIL: see $$log"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# A slow model written with the port drivers in, which check-views must refuse
+VIEWS_DRIVERS = $(CHECKS_WORK)/views-drivers
+
+check-views-drivers:
+	mkdir -p $(VIEWS_DRIVERS)
+	rm -f $(VIEWS_DRIVERS)/nylon_dwc_slow.lib
+	$(VIEWS_CHECK_RUN) DWC_VIEWS_STEP=model DWC_VIEWS_CORNER=SS DWC_VIEWS_SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef \
+	  DWC_VIEWS_OUT=$(VIEWS_DRIVERS) openroad -no_init -no_splash -threads 2 -exit $(CHECKS_ROOT)/scripts/nylon_dwc_views.tcl \
+	  > $(VIEWS_DRIVERS)/model_SS.log 2>&1
+	! $(MAKE) --no-print-directory check-views VIEWS_CHECK_MODELS=$(VIEWS_DRIVERS) VIEWS_CHECK_CORNERS=SS:slow \
+	  > $(VIEWS_DRIVERS)/check.log 2>&1 || { cat $(VIEWS_DRIVERS)/check.log; exit 1; }
+	sed -n '/^corner/,/^VIEWS/p' $(VIEWS_DRIVERS)/check.log
