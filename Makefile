@@ -12,13 +12,14 @@ include tests/checks.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT = build/signoff-ci
 
-.PHONY: views dwc_part-views dwc_part-closed dwc_part-eco dwc_part-eco-round nylon_dwc-closed nylon_dwc-eco nylon_dwc-eco-round help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks
+.PHONY: release views dwc_part-views dwc_part-closed dwc_part-eco dwc_part-eco-round nylon_dwc-closed nylon_dwc-eco nylon_dwc-eco-round help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks
 
 help:
 	@echo "make ci          CI: lock, design, bench, mutants and coverage; the partition through global placement with its"
 	@echo "                 floorplan and constraint checks; signoff --early on both levels"
 	@echo "make signoff     both levels to GDS, signoff run at each level, and the project's own checks"
 	@echo "make views       hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) under build/views"
+	@echo "make release     the views, their check, and signoff run --release at both levels"
 
 # CI
 # The function checks and the partition's placement need nothing from each other, so they run side
@@ -212,3 +213,11 @@ views-only: nylon_dwc-views
 	cp $(POWER_TOP_SPARSE)/power/instances.tsv $(VIEWS)/reports/nylon_dwc_power_sparse.tsv
 	python3 scripts/power_sparse.py $(PART_SIGNOFF) $(POWER_PART_SPARSE) $(TOP_SIGNOFF) $(POWER_TOP_SPARSE) \
 	  | tee $(VIEWS)/reports/power_sparse.txt; test $${PIPESTATUS[0]} -eq 0
+
+# Release: the views and their check, then the release bars at both levels. The release runs
+# write under build/release, since each fault's clean run reads the sign-off reports that
+# make signoff left in build/signoff.
+release: views
+	$(MAKE) check-views
+	signoff run signoff/dwc_part.toml --release -j $(SIGNOFF_CORES) --out build/release/dwc_part
+	signoff run signoff/nylon_dwc.toml --release -j $(NYLON_DWC_SIGNOFF_JOBS) --out build/release/nylon_dwc

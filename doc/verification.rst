@@ -537,3 +537,132 @@ reports the worst sparse-window latency.
 
 The figures of these checks on the final layouts stand in the README, and their misses in
 ``signoff/pending``.
+
+Own checks on bad inputs
+------------------------
+
+Each of the checks above must be seen to fail on a bad input. Both sign-off configurations list
+one fault (``[[fault]]``, ``release = true``) for each check that judges their level, so the release
+run (``signoff run signoff/LEVEL.toml --release``) plants every fault in a copy of the project and
+its build folder, runs the check as the Makefile gives it, and expects it to pass without the fault
+and to fail with it. The bad inputs, or the scripts that make them from the built files, are in
+``tests/faults/``. Most damage one built file in the copy, and three change a committed file.
+
+The release run itself has not run these faults yet. We ran each fault by hand on the previous
+complete build, the partition after the second round of its closing ECO and the top after the
+third, in a copy of the repository whose build folder held copies of those layouts under the
+variant name ``eco`` that the Makefile uses. Each command was also run on the undamaged copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 11 34 35
+
+   * - Check
+     - Level
+     - Bad input
+     - Seen by hand
+   * - ``make check-scan``
+     - ``dwc_part``
+     - The first scan flop of the partition netlist takes ``SI`` from a new, undriven net
+       (``scan_link_cut.sh``).
+     - Fails: ``chain 3 ends after 838 flops in dwc_part at net _00343_, which reaches no scan
+       input or output port``, then SHIFT FAIL and SCAN FAIL. Clean: SCAN PASS at both levels.
+   * - ``make check-scan``
+     - ``nylon_dwc``
+     - The same cut in the top netlist.
+     - Fails after the partition's run passed: ``chain 17 ends after 335 flops in nylon_dwc at net
+       _02071_, which reaches no scan input or output port``, 966 flops on no chain, and SCAN FAIL.
+   * - ``make check-xprop``
+     - ``dwc_part``
+     - Every cell pin on ``rst_core_n`` moves to an undriven net (``reset_input_open.sh``).
+     - Fails: ``tok_ready`` and ``res_valid`` unknown in all 613 cycles, XPROP FAIL. Clean: XPROP
+       PASS at both levels.
+   * - ``make check-xprop``
+     - ``nylon_dwc``
+     - The same in the top netlist.
+     - Fails: ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` unknown in all 633
+       cycles, XPROP FAIL, after the partition's run passed.
+   * - ``make check-flat``, func at SS
+     - ``dwc_part``
+     - The partition's SS parasitics read ``*C_UNIT 10 PF``, so every wire load inside the copies
+       is ten times too large (``spef_cap_unit.sh``).
+     - Fails: setup WNS -1,888 ps, with 4,474 failing endpoints inside each copy and the top's own
+       paths unchanged at +3.3 ps. Clean: FLAT PASS (setup +3.3 ps, hold +20.9 ps).
+   * - ``make check-flat``, func at SS
+     - ``nylon_dwc``
+     - The same in the top's SS parasitics.
+     - Fails: setup WNS -3,719 ps on 2,933 of the top's own endpoints and on every path into a
+       copy, with the paths inside the copies unchanged.
+   * - ``make check-slvt``
+     - ``dwc_part``
+     - Two LVT cells in five of the partition netlist become SLVT (``slvt_swap.sh``).
+     - Fails: ``dwc_part is 41.6% SLVT; nylon_dwc with its blocks is 37.4% SLVT, over 35%``.
+       Clean: SLVT PASS (2.7% in the partition, 4.4% in the top, 2.9% in all).
+   * - ``make check-slvt``
+     - ``nylon_dwc``
+     - The same in the top netlist.
+     - Fails: ``nylon_dwc is 42.6% SLVT, over 35%``.
+   * - ``make check-ir``
+     - ``dwc_part``
+     - The partition's sign-off report gives twenty times its measured drop
+       (``partition_drop_raised.py``).
+     - Fails: every copy on both rails, 5.1% to 5.5%. Clean: IR PASS, worst 1.33% (VDD at
+       ``u_part3``).
+   * - ``make check-ir``
+     - ``nylon_dwc``
+     - The top's report, drops and instance list replaced by the committed case
+       ``tests/cases/ir_copy_over_limit``.
+     - Fails: ``IR FAIL: VDD u_part2 3.16%``.
+   * - ``make check-latency``, sparse run
+     - ``dwc_part``
+     - Five more register stages between the lanes and the result FIFO, with the RTL's latency
+       assertion widened to match (``lane_result_late.patch``).
+     - Fails: every one of the 15,360 sparse windows of each copy takes 13 cycles, LATENCY FAIL.
+       Clean: LATENCY PASS, worst 8 cycles in the sparse run.
+   * - ``make check-power``
+     - ``nylon_dwc``
+     - The top's bump map keeps one pad on each rail (``bump_map_thinned.py``).
+     - Fails: the sparse run's summed drop at 1.25 times reaches 48.6% on VDD and 38.8% on VSS,
+       IR FAIL. Clean: the last two steps give POWER NOTE and IR PASS on the sparse runs of the
+       previous whole ``make check-power``. The two sparse sign-off runs were not repeated clean,
+       since they took 50 minutes here.
+   * - ``make dwc_part-checks``
+     - ``dwc_part``
+     - The SDC names ``tok_frame_last`` for ``tok_plane_last`` (``sdc_port_misnamed.patch``).
+     - Fails in every mode: ``FAIL constraints: 1 names match nothing``, and in the flow's own
+       mode also ``FAIL check_setup``, ``tok_plane_last`` missing ``set_input_delay``. Clean:
+       every item of the three constraint runs and of the floorplan check passes.
+   * - ``make dwc_part-checks``
+     - ``dwc_part``
+     - The first mirrored bank of the placed partition is turned to R0 (``bank_turned.tcl``).
+     - Fails: ``FAIL orientation: B0 to B4 are R0 R0 MY R0 MY (plan MY R0 MY R0 MY)``, and the
+       turned bank also breaks cell legality and its keep-out.
+   * - ``make check-views``, SS
+     - ``nylon_dwc``
+     - The slow model gives ``m_axis_tvalid`` half of its clock-to-output delay
+       (``model_output_fast.py``).
+     - Fails: ``1 port checks differ by more than 10 ps, first m_axis_tvalid setup: layout 266.1
+       ps, model 604.0 ps``. Clean: VIEWS PASS, 734 port checks within 10 ps.
+
+The flat timing and view faults run one corner, and the latency fault the sparse run only, to keep
+the release run short. The damage is made where that run reads it.
+
+``make check-power`` prints the power of the sparse run beside the peak workload's, but
+``scripts/power_sparse.py`` judges nothing there and fails only on a report that it cannot read.
+What the target does judge is the sparse run's summed IR drop, through ``scripts/ir_total.py``
+against 3%, so that is what its fault breaks. The partition's term of that sum comes from the same
+script as in ``make check-ir``, whose partition fault covers it. A partition fault of its own
+would mean a second partition power and IR run of about twenty minutes, and is not listed.
+
+The constraint check first missed the unmatched name itself. OpenROAD reports such a name as
+``[WARNING STA-0366] port 'tok_frame_last' not found.``, and the script looked only for lines
+that begin with ``Warning:``, so it printed ``PASS constraints: every name matches`` and the run
+failed only at ``check_setup``, in the flow's mode. The pattern now takes both forms, and the
+func run on the misnamed SDC gives ``FAIL constraints: 1 names match nothing``.
+
+The faults of ``check-flat``, ``check-ir``, ``check-power`` and ``check-views`` read sign-off's
+outputs of both levels under ``build/signoff/``, and the view fault also reads the top's models
+under ``build/views/``. These commands pass clean only if those files exist when the release run
+plants the faults. A run empties its own output folder when it starts, and ``make views`` writes
+the models only after the top's sign-off. So ``make release`` runs after ``make views`` and writes
+its reports under ``build/release/``, which leaves ``build/signoff/`` as ``make signoff`` left it.

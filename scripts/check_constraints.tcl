@@ -15,7 +15,7 @@ sta::redirect_string_begin
 set read_error [catch {read_sdc $::env(DWC_SDC_FILE)} message]
 set output [sta::redirect_string_end]
 puts -nonewline $output
-set unmatched [regexp -all -line {^Warning: .*not found} $output]
+set unmatched [regexp -all -line {^(Warning: |\[WARNING STA-[0-9]+\] ).*not found} $output]
 if {$read_error} {
   puts "FAIL constraints: $message"
   incr failures

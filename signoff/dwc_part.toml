@@ -71,3 +71,68 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow on the placed database"
+
+# Own checks on bad inputs
+
+[[fault]]
+name = "scan_link_cut"
+build = "sh tests/faults/scan_link_cut.sh build/dwc_part/results/asap7/dwc_part/eco/6_final.v"
+command = "make check-scan"
+says = "which reaches no scan input or output port"
+needs = ["build/dwc_part/results/asap7/dwc_part/eco/6_final.v", "build/nylon_dwc/results/asap7/nylon_dwc/eco/6_final.v"]
+release = true
+
+[[fault]]
+name = "reset_input_open"
+build = "sh tests/faults/reset_input_open.sh build/dwc_part/results/asap7/dwc_part/eco/6_final.v"
+command = "make check-xprop"
+says = "unknown in"
+needs = ["build/dwc_part/results/asap7/dwc_part/eco/6_final.v", "build/nylon_dwc/results/asap7/nylon_dwc/eco/6_final.v"]
+release = true
+
+[[fault]]
+name = "flat_parasitics_scaled"
+build = "sh tests/faults/spef_cap_unit.sh build/signoff/dwc_part/parasitics/SS.spef"
+command = "make check-flat FLAT_MODES=func FLAT_CORNERS=SS"
+says = "FLAT FAIL: mode func, corner SS"
+needs = ["build/signoff/dwc_part/layout/final.v", "build/signoff/dwc_part/parasitics/SS.spef", "build/signoff/nylon_dwc/layout/final.v", "build/signoff/nylon_dwc/parasitics/SS.spef"]
+release = true
+
+[[fault]]
+name = "slvt_swapped"
+build = "sh tests/faults/slvt_swap.sh build/dwc_part/results/asap7/dwc_part/eco/6_final.v"
+command = "make check-slvt"
+says = "SLVT FAIL: dwc_part is"
+needs = ["build/dwc_part/results/asap7/dwc_part/eco/6_final.v", "build/nylon_dwc/results/asap7/nylon_dwc/eco/6_final.v"]
+release = true
+
+[[fault]]
+name = "partition_drop_raised"
+build = "python3 tests/faults/partition_drop_raised.py"
+command = "make check-ir"
+says = "IR FAIL: VDD u_part0"
+needs = ["build/signoff/nylon_dwc/ir/VDD.voltage.csv", "build/signoff/nylon_dwc/ir/VSS.voltage.csv", "build/signoff/nylon_dwc/power/instances.tsv"]
+release = true
+
+[[fault]]
+name = "lane_result_late"
+patch = "tests/faults/lane_result_late.patch"
+command = "make check-latency LATENCY_RUNS=sparse"
+says = "sparse windows over 12 cycles"
+release = true
+
+[[fault]]
+name = "sdc_port_misnamed"
+patch = "tests/faults/sdc_port_misnamed.patch"
+command = "make dwc_part-checks"
+says = "FAIL check_setup"
+needs = ["build/dwc_part/results/asap7/dwc_part/base/3_place.odb"]
+release = true
+
+[[fault]]
+name = "bank_turned"
+build = "openroad -no_init -no_splash -threads 2 -exit tests/faults/bank_turned.tcl"
+command = "make dwc_part-checks"
+says = "FAIL orientation"
+needs = ["build/dwc_part/results/asap7/dwc_part/base/3_place.odb"]
+release = true

@@ -112,3 +112,61 @@ from = ["scan_in"]
 to = ["u_part*.scan_in"]
 modes = ["func"]
 reason = "scan_en is held low in func, so the partitions' chains do not sample their scan inputs"
+
+# Own checks on bad inputs
+
+[[fault]]
+name = "scan_link_cut"
+build = "sh tests/faults/scan_link_cut.sh build/nylon_dwc/results/asap7/nylon_dwc/eco/6_final.v"
+command = "make check-scan"
+says = "which reaches no scan input or output port"
+needs = ["build/dwc_part/results/asap7/dwc_part/eco/6_final.v", "build/nylon_dwc/results/asap7/nylon_dwc/eco/6_final.v"]
+release = true
+
+[[fault]]
+name = "reset_input_open"
+build = "sh tests/faults/reset_input_open.sh build/nylon_dwc/results/asap7/nylon_dwc/eco/6_final.v"
+command = "make check-xprop"
+says = "unknown in"
+needs = ["build/dwc_part/results/asap7/dwc_part/eco/6_final.v", "build/nylon_dwc/results/asap7/nylon_dwc/eco/6_final.v"]
+release = true
+
+[[fault]]
+name = "flat_parasitics_scaled"
+build = "sh tests/faults/spef_cap_unit.sh build/signoff/nylon_dwc/parasitics/SS.spef"
+command = "make check-flat FLAT_MODES=func FLAT_CORNERS=SS"
+says = "FLAT FAIL: mode func, corner SS"
+needs = ["build/signoff/dwc_part/layout/final.v", "build/signoff/dwc_part/parasitics/SS.spef", "build/signoff/nylon_dwc/layout/final.v", "build/signoff/nylon_dwc/parasitics/SS.spef"]
+release = true
+
+[[fault]]
+name = "slvt_swapped"
+build = "sh tests/faults/slvt_swap.sh build/nylon_dwc/results/asap7/nylon_dwc/eco/6_final.v"
+command = "make check-slvt"
+says = "SLVT FAIL: nylon_dwc is"
+needs = ["build/dwc_part/results/asap7/dwc_part/eco/6_final.v", "build/nylon_dwc/results/asap7/nylon_dwc/eco/6_final.v"]
+release = true
+
+# the committed bad case, in which the top's drop at u_part2's pins is too large
+[[fault]]
+name = "copy_drop_over_limit"
+build = "cp -r tests/cases/ir_copy_over_limit/nylon_dwc/. build/signoff/nylon_dwc/"
+command = "make check-ir"
+says = "IR FAIL: VDD u_part2"
+release = true
+
+[[fault]]
+name = "bump_map_thinned"
+build = "python3 tests/faults/bump_map_thinned.py"
+command = "make check-power"
+says = "times the power of test=sparse, at or over 3%"
+needs = ["build/dwc_part/results/asap7/dwc_part/eco/6_final.odb", "build/dwc_part/results/asap7/dwc_part/base/1_2_yosys.v"]
+release = true
+
+[[fault]]
+name = "model_output_fast"
+build = "python3 tests/faults/model_output_fast.py"
+command = "make check-views VIEWS_CHECK_CORNERS=SS:slow"
+says = "port checks differ by more than 10 ps, first m_axis_tvalid setup"
+needs = ["build/nylon_dwc/results/asap7/nylon_dwc/eco/6_final.odb", "build/signoff/nylon_dwc/parasitics/SS.spef"]
+release = true
