@@ -514,7 +514,7 @@ change needs a reason from a report, a review or a failing test. Changes since:
   set it. The bench's AHB reset run now resets the domain at every ``clk_core`` offset from -2 to
   +4 around the acknowledge and counts one DONE set per frame. It passed before the change as
   well, since RTL simulation does not model the late resolution, so the reason is the review's.
-  The bench passed on the change.
+  The bench, coverage and mutants passed on the change.
 
 .. list-table::
    :header-rows: 1
