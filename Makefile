@@ -103,7 +103,8 @@ dwc_part-eco:
 
 DWC_PART_ECO_RUN = $(DWC_PART_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
 	ECO_SOURCE=$(DWC_PART_WORK)/results/asap7/dwc_part/$(DWC_PART_ECO_FROM) \
-	ECO_SPEF=$(abspath build/dwc_part/$(DWC_PART_VARIANT)_signoff/parasitics)
+	ECO_SPEF=$(abspath build/dwc_part/$(DWC_PART_VARIANT)_signoff/parasitics) \
+	ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
 
 # The stage runs a second time when the first lists nets whose pins lost their access points.
 dwc_part-eco-round:

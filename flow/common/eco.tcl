@@ -49,11 +49,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer"
+set setup_margin 5
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"
 
-# Hold is repaired only if the fast corner falls under ECO_HOLD_MARGIN (5 ps unless set). On the
-# partition sign-off read +6.9 ps, and a 10 ps margin there would add buffers that fix nothing
-# sign-off sees.
+# Hold is repaired only if the fast corner falls under ECO_HOLD_MARGIN (5 ps unless set). Inside a
+# partition copy flat timing reads hold 4 to 6 ps worse than the partition alone, so the partition
+# sets 10.
 set hold_margin 5
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
