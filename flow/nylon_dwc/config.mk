@@ -60,6 +60,10 @@ export PDN_TCL = $(DWC_FLOW)/nylon_dwc/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.45
+# Routability-driven placement inflates cells and reverts to snapshots, and after its regions
+# had finished the placer diverged (GPL-0305, 28 minutes in). Without it, placement took two
+# minutes and global routing had no overflow (13% usage), since the top is at 17% utilization.
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(DWC_FLOW)/nylon_dwc/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(DWC_FLOW)/nylon_dwc/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(DWC_FLOW)/nylon_dwc/pre_detail_place.tcl
