@@ -320,7 +320,7 @@ cycles between the assertion of ``rst_core_n`` and its synchronous effect.
 
 The AHB slave keeps one flop outside reset, which records an address phase that selects the slave
 while the AHB domain is in reset. Its data phase then waits, and gets ERROR once the domain leaves
-reset.
+reset. The frame-done acknowledge is also kept through an AHB reset (see below).
 
 Crossings:
 
@@ -396,8 +396,8 @@ The clock enters through one BUFx12f at the clock pin, which drives the tree's t
 the root buffer about 140 um into the core and a balancing chain near the pin. With the branches
 parting at the pin itself, the top's wire to the pin lay past the last point that launch and
 capture share, so on-chip variation on it got no reconvergence credit, and flat timing read
-func setup -1.6 ps inside ``u_part3``, whose link is the longest. The buffer is added by the
-partition's second ECO round on the routed layout (``flow/dwc_part/eco_clock_entry.tcl``).
+func setup -1.6 ps inside ``u_part3``, whose link is the longest. The buffer is added right after
+the tree is built, ahead of its repair (``flow/dwc_part/clock_entry.tcl``).
 
 The core follows from the first synthesis: (cell area after placement + 7,022 um2) / 0.56, as a
 rectangle with aspect at most 1:1.4. The derivation with the measured cell area is in
@@ -441,8 +441,8 @@ open: a tie cell's constant on a 160 um link read 388 ps of slew at its far end.
 The core clock enters at the corner of the column and the strip. A root buffer there drives one
 arm for each leg of the L, each with an H-tree of its own, and one driver beside each
 partition's clock pin. A partition's own tree delays its registers by the mean of the clock tree
-paths in its Liberty (256 ps at SS in the views of its first ECO round, on which the top's tree
-is built; the entry buffer of its second round makes it 276 ps). So the arms get delay buffers
+paths in its Liberty (277 ps at SS in the views of the staged flow's first partition layout). So
+the arms get delay buffers
 until the top's registers are no earlier than the latest partition's registers, and every
 earlier partition gets buffers ahead of its driver until it matches them. ``u_part3``'s pin lies 160 um
 from the nearest row, so the last link to it crosses ``u_part1`` unbuffered, and the partition's

@@ -352,3 +352,21 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - 0
      - 2,969 um2
+   * - dwc_part, first staged-flow layout and its closing ECO, whole sign-off run (``staged_flow``)
+     - c44ba4c
+     - GDS, SIGNOFF PASS
+     - +0.8 ps (sign-off)
+     - 0
+     - +5.7 ps
+     - 0
+     - 0
+     - 5,518 um2
+   * - nylon_dwc, staged flow without routability-driven placement, variant ``pa`` (``staged_flow``)
+     - c44ba4c
+     - global route
+     - +21.2 ps
+     - 0
+     - +15.0 ps
+     - 0
+     - not run
+     - not read

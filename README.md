@@ -9,101 +9,76 @@ one hardened partition, `dwc_part`, with 24 SRAM macros in all.
 
 ![nylon_dwc routed](runs/nylon_dwc_route.png)
 
-The picture is the top's fourth routed layout after the third round of its closing ECO, as signed
-off.
+The picture is the last signed-off top (layout of commit f33ee0c, variant `eco5`): the four
+partition copies (grey), the top's SRAM macros (orange), its cells (blue) and its M7 signal links
+(red), drawn by `scripts/layout_picture.py`.
 
 ## Targets and results
 
-The RTL is frozen at commit 80a7892, with one change since (ddda5d9, `doc/plan.rst`, "RTL
-freeze"). The partition's figures come from its whole sign-off run on the second round of its
-closing ECO (variant `eco2`, run with the files of commit f33ee0c on the layout and first round
-that `make signoff-dwc_part` rebuilt at commit 58f54ec, eight threads). The top's come from its
-whole sign-off run on the third round of its closing ECO (variant `eco5`, files of commit
-f33ee0c, on the second round of commit 6871898 and the layout and first round of commit b3f54e1,
-fourteen threads) and the project's own checks on both final layouts (`runs/flat_closure.rst`),
-unless a row says otherwise. `signoff` is the project's sign-off command.
+The figures come from the last whole sign-off runs, on layouts built by the flow of commit
+f33ee0c (partition `eco2`, top `eco5`, recorded in `runs/signoff.csv`), and from the project's
+own checks on those layouts (`runs/flat_closure.rst`). That flow has since been replaced by the
+staged flow of this commit (`runs/staged_flow.rst`), whose first partition layout gave SIGNOFF
+PASS with setup +0.8 ps and hold +5.7 ps. `signoff` is the project's sign-off command.
 
 | Target (SS 0.63 V 100 C, hold also at FF) | Limit | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, figures recorded) | `signoff run signoff/dwc_part.toml` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks) | `signoff run signoff/dwc_part.toml` |
 | Partition setup, hold | 841.75 ps, 25 ps / 8 ps uncertainty, 5% OCV | +9.0 ps, +7.1 ps (FF) | partition sign-off |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks, figures recorded) | `signoff run signoff/nylon_dwc.toml` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | `signoff run signoff/nylon_dwc.toml` |
 | Top setup, func | 841.75 ps | +3.3 ps (TT +115.7, FF +159.8) | top sign-off |
-| Top hold, func and shift | 8 ps uncertainty | +5.1 ps (FF, shift), +6.6 ps (FF, func); SS +20.9, TT +11.8 | top sign-off |
+| Top hold, func and shift | 8 ps uncertainty | +5.1 ps (FF, shift), +6.6 ps (FF, func) | top sign-off |
 | Shift mode (100 MHz), top setup | met | +296.0 ps | top sign-off |
-| Top slew | 320 ps | pass, worst 292.8 ps (FF) | top sign-off |
-| Clock slew at flops, port skew | at most 60 ps (TT); 42.1 ps | partition pass; top 44.8 ps, port skew 41.6 ps (FF), pass | sign-off clocks |
+| Top slew | 320 ps | worst 292.8 ps (FF) | top sign-off |
+| Clock slew at flops, port skew | 60 ps (TT); 42.1 ps | top 44.8 ps; port skew 41.6 ps (FF) | sign-off clocks |
 | Static IR of the top level, workload power | 1.2% per rail | 0.94% VDD, 0.94% VSS | top sign-off |
-| Static IR, 1.25 x peak power, per rail, levels summed | 3% | 1.38% VDD, 1.40% VSS (partition 0.17% and 0.18%, top 0.94% and 0.94% at the workload's power), pass | `make check-ir` |
-| Flat timing, both levels | met in both modes at SS and FF | met: setup +3.3 ps (func SS, the top's own paths), +8.6 ps inside `u_part3` and +9.0 ps in the other copies, +8.2 ps between a copy and the top; hold +5.1 ps (shift FF, the top's own), +7.1 ps inside each copy, +10.6 ps between a copy and the top | `make check-flat` |
-| Clock insertion delay and skew (SS, flat) | | top 529.4 ps mean, 91.9 ps skew; partitions 532.5 to 587.7 ps mean, 75.7 ps skew each | `make check-flat` |
+| Static IR, 1.25 x peak power, levels summed | 3% per rail | 1.38% VDD, 1.40% VSS; per copy at most 1.33% | `make check-ir` |
+| Flat timing, both levels | met in both modes at SS and FF | setup +3.3 ps, hold +5.1 ps; inside copies +8.6 and +7.1 ps | `make check-flat` |
 | Sparse throughput | at least 0.98 pixel per cycle | 0.9965 | bench `+test=sparse` |
 | Dense throughput (peak workload) | at most 3.06 cycles per pixel | 2.6685 | bench `+test=workload` |
 | Peak workload length | under 50,000 cycles | 37,426 | bench `+test=workload` |
 | Latency, window of at most three taps | at most 12 cycles | 11 worst | `make check-latency` |
-| SLVT share | at most 35% of cells | 2.7% partition, 4.4% top, 2.9% in all | `make check-slvt` |
-| Partition aspect, utilization | 1:1.4, 56% | 1:1 (147.69 um square core), 56.0% placed, 57.8% final | floorplan check, sign-off |
-| Top outline, utilization | 2x2 array, channels at most 8 um | 353.54 x 333.72 um, channels 7.83 um, 83% with the macros | top sign-off, flow report |
-| Partition cells | planned 39,000, limit 50,000 | 39,017 after synthesis, 42,598 placed | sign-off |
-| Top's own cells | limit 24,000 | 16,303 after synthesis, 22,007 in the final netlist | sign-off, `make check-slvt` |
-| DRC, LVS, routing | clean | both levels: DRC, LVS and routing pass | sign-off |
-| Full scan | every flop | 20 chains shifted through (4,264 flops in the partition, 20,249 in the top with its copies) | `make check-scan` |
-| Sparse run's power beside the peak workload's | reported | 143.0 mW against 167.79 mW (partition 27.58 against 33.62 mW, top logic 32.72 against 33.32 mW); its summed IR 1.45% VDD, 1.35% VSS at 1.25 times, pass | `make check-power` (its steps, one by one) |
+| SLVT share | at most 35% of cells | 2.9% in all | `make check-slvt` |
+| Partition die, utilization | 22,460 um2 goal, 56% | 149.85 um square (22,455 um2), 57.8% final | floorplan check, sign-off |
+| Top die | 118,000 um2 goal, channels at most 8 um | 353.54 x 333.72 um (117,983 um2), channels 7.83 um | top sign-off |
+| DRC, LVS, routing | clean | both levels pass | sign-off |
+| Full scan | every flop | 20 chains shifted through | `make check-scan` |
+| Sparse run's power | reported | 143.0 mW against 167.79 mW at the peak workload | `make check-power` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.4% and 99.0%; 93.3% and 100% | `signoff --only coverage,mutants` |
 
 ## Status
 
-Both levels are **signed off**, and flat timing across them passes. `dwc_part` gives SIGNOFF PASS
-on the second round of its closing ECO, whose first round `make signoff-dwc_part` rebuilt from a
-clean build folder. `nylon_dwc` gives SIGNOFF PASS with 30 checks passed (the partition's run
-among them, as the levels check) on its fourth routed layout after the third round of its closing
-ECO. Both runs' figures are recorded in `runs/signoff.csv`. `signoff/pending` is empty.
+**Not released.** The last layouts of both levels were signed off (SIGNOFF PASS, flat timing
+passing), but they came from a chain of commits whose ECO rounds are no longer in the flow. The
+flow of this commit builds that structure in its stages and closes each level with one ECO
+stage, and `make signoff` has not yet been run whole from an empty build folder on it.
 
 Closed:
 
-* Specification (`doc/plan.rst`, `doc/interface.rst`), design review (`doc/design_review.rst`),
-  reference model (`model/`), RTL at full size with `MULTS_PER_LANE` = 3, and the bench: all
-  twelve runs pass with both throughput figures, coverage and mutants pass, and the four-state
-  reset check and the worst-latency check pass.
-* RTL freeze at 80a7892, with the measured sizes and the outlines in `doc/plan.rst`, "RTL freeze",
-  and the one change since with its reason. CI runs coverage.
-* The partition from synthesis to GDS, its closing ECO on the routed database in two rounds
-  (BUFx12f drivers on its result, token-ready and scan outputs; then one BUFx12f clock entry
-  buffer at its clock pin, so that the top's wire to the pin is common to every path inside a
-  copy), its views written one corner a session without port drivers, and a whole sign-off run
-  with SIGNOFF PASS.
-* The top from synthesis to GDS on the views of the partition's first round, and its closing ECO
-  on the routed database in three rounds (variants `eco`, `eco2` and `eco5`; `eco3` and `eco4`
-  were trials): the first gives far clock sinks buffers of their own and repairs setup
-  and slew, the second, from the first one's own sign-off parasitics, repairs the hold miss
-  that the first could not see (two buffers), and the third, on the partition's final views,
-  makes the two edits that flat timing asked for (four buffers sized up on `u_part3`'s reset,
-  one hold buffer on a scan input of `u_part1`). A whole sign-off run with SIGNOFF PASS.
-* Flat timing of both levels (`make check-flat`) in both modes at SS and FF.
-* The project's own checks on the final netlists: scan shift through all twenty chains, the
-  four-state reset run at both levels, the SLVT share, the worst latency, the summed static IR
-  (1.38% and 1.40% against 3%) pass, and the sparse run's power stands beside the peak workload's.
-* The bump map (`scripts/bump_map.tcl`, committed as `signoff/nylon_dwc_bumps.csv` and used as
-  the IR sources).
-* CI (`make ci`): lock, design, bench, mutants and coverage; the partition through placement with
-  its constraint, floorplan and scan checks; `signoff run --early` on both levels. It passed in a
-  fresh clone with an empty HOME at commit f33ee0c (about 27 minutes); later commits change
-  documents only.
+* Specification, design review, reference model, RTL and bench: every bench run passes, and
+  coverage and mutants pass on the RTL of this commit. The one RTL change since the last layouts
+  (the frame-done acknowledge kept through an AHB reset, design review R17) is in `doc/plan.rst`,
+  "RTL freeze".
+* Partition in the staged flow: SIGNOFF PASS on its first layout (setup +0.8 ps, hold +5.7 ps).
+* Top in the staged flow: placement, tree and global route on those views with no overflow, setup
+  repaired to +21 ps and hold to +15 ps.
+* Hand-off views (`make views`): the top's abstract and timing models at three corners, written
+  without port drivers, both levels' netlists, parasitics and constraints, the bump map, the peak
+  IR per copy and the power reports. `make check-views` compares the top's models with the routed
+  top port by port.
+* Every own check has a release fault with a bad input (`tests/faults/`), each seen failing by
+  hand (`doc/verification.rst`).
+* CI (`make ci`) runs the function checks beside the partition's placement.
 
-Open: no check fails and nothing is pending. Weaknesses that stand (`runs/flat_closure.rst`):
+Open:
 
-* The top's clock tree was balanced on the partition's views from before its clock entry
-  buffer, and the views time the partition from an ideal clock edge at its pin. In flat timing the
-  copies' mean insertion now spreads 55 ps (`u_part3` earliest) against 32 ps before. The tree was
-  not rebuilt; every path between a copy and the top passes flat with 8.2 ps of setup and 10.6 ps
-  of hold or more, but only flat timing sees this, not the top's own timing through the views.
-* Thin margins: top setup +3.3 ps (func SS, into a register file's write data), shift hold +5.1
-  ps (FF), and port skew 41.6 ps against 42.1 ps (FF).
-* The third ECO round's edits name the cells that flat timing read on this layout; a rebuilt top
-  whose cells differ stops there (FLW-982 to FLW-985) rather than editing other cells.
-* `make signoff` was not run whole from a clean build folder on this commit. The new rounds ran by
-  their own targets from the layouts of the commits named above, and the hand-off views were
-  copied by `make -o signoff-nylon_dwc views`.
+* The clean `make signoff` of one commit, then `make release`. Neither has run.
+* The partition is being rebuilt with its repair aiming 10 ps past setup and its ECO repairing
+  hold to 10 ps, since +0.8 ps and +5.7 ps leave nothing for flat timing. Not yet judged.
+* The top's detailed route, closing ECO, sign-off and flat timing in the staged flow.
+* Port skew was 41.6 ps against 42.1 ps on the last top. The staged tree has not been measured.
+* The top's timing models carry no OCV derate, and each output has one clock-to-output arc from
+  its longest path, so hold at the block's outputs is optimistic in them (`doc/integration.rst`).
 
 ## Using the repository
 
@@ -114,10 +89,11 @@ Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs (`.ci/run`): lock, design, bench, mutants and coverage of the top; the partition through global placement with its constraint, floorplan and scan checks; `signoff run --early` on both levels. |
-| `make signoff` | Both levels from a clean checkout to GDS, their closing ECOs, `signoff run` at each level, and the project's own checks. |
+| `make ci` | The test command that CI runs (`.ci/run`): lock, design, bench, mutants and coverage of the top beside the partition's placement with its constraint, floorplan and scan checks; then `signoff run --early` on both levels. |
+| `make -j 2 signoff` | Both levels from a clean checkout to GDS, one closing ECO stage each, `signoff run` at each level (the partition's beside the top's flow), and the project's own checks. |
 | `make views` | The hand-off views under `build/views` (`doc/integration.rst`). |
-| `make check-scan check-xprop check-flat check-slvt check-ir check-latency check-power` | The project's own checks (`doc/verification.rst`). |
+| `make release` | The views, `make check-views`, and `signoff run --release` at both levels. |
+| `make check-scan check-xprop check-flat check-slvt check-ir check-latency check-power check-views` | The project's own checks (`doc/verification.rst`). |
 
 `build/` holds every result. It may be a link to a cache folder; `make` rebuilds everything in it
 from the committed files. The flow targets first date the committed sources back by content
