@@ -14,7 +14,8 @@ DWC_PART_CPUS ?= 0-13
 # no scan twin, and SDFH stays usable so that the resizer can size the scan flops.
 DWC_PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
-DWC_PART_ORFS = taskset -c $(DWC_PART_CPUS) $(MAKE) -C $(FLOW_HOME) \
+# ORFS runs one step at a time, also under make -j, whose jobs its rules do not allow for.
+DWC_PART_ORFS = taskset -c $(DWC_PART_CPUS) $(MAKE) -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(DWC_PART_ROOT)/flow/dwc_part/config.mk \
 	WORK_HOME=$(DWC_PART_WORK) \
 	FLOW_VARIANT=$(DWC_PART_VARIANT) \

@@ -15,7 +15,8 @@ NYLON_DWC_CPUS ?= 0-13
 # no scan twin, and SDFH stays usable so that the resizer can size the scan flops.
 NYLON_DWC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
-NYLON_DWC_ORFS = taskset -c $(NYLON_DWC_CPUS) $(MAKE) -C $(FLOW_HOME) \
+# ORFS runs one step at a time, also under make -j, whose jobs its rules do not allow for.
+NYLON_DWC_ORFS = taskset -c $(NYLON_DWC_CPUS) $(MAKE) -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(NYLON_DWC_ROOT)/flow/nylon_dwc/config.mk \
 	WORK_HOME=$(NYLON_DWC_WORK) \
 	FLOW_VARIANT=$(NYLON_DWC_VARIANT) \
