@@ -68,7 +68,9 @@ Closed:
   top port by port.
 * Every own check has a release fault with a bad input (`tests/faults/`), each seen failing by
   hand (`doc/verification.rst`).
-* CI (`make ci`) runs the function checks beside the partition's placement.
+* CI (`make ci`) runs the function checks beside the partition's placement. It passed in a fresh
+  clone with an empty HOME at commit 452df5c, in 38 minutes with two layout runs sharing the machine,
+  so its time alone was not measured.
 
 Open:
 
