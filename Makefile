@@ -65,9 +65,10 @@ dwc_part-views:
 
 # Sign-off of both levels, from a clean checkout to GDS
 # The top needs only the partition's views, so with make -j 2 the partition's sign-off runs beside
-# the top's flow, on processors of its own.
+# the top's flow, on processors of its own. The own checks need nothing from each other and use two
+# threads each, so four run at once, each check's output kept together.
 signoff: signoff-dwc_part signoff-nylon_dwc
-	$(MAKE) own-checks
+	$(MAKE) -j 4 --output-sync=target own-checks
 
 DWC_PART_SIGNOFF_JOBS ?= 4
 DWC_PART_SIGNOFF_CPUS ?= 11-14
