@@ -12,7 +12,7 @@ include tests/checks.mk
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT = build/signoff-ci
 
-.PHONY: release views dwc_part-views dwc_part-closed dwc_part-eco dwc_part-eco-round nylon_dwc-closed nylon_dwc-eco nylon_dwc-eco-round help ci ci-function ci-partition ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks
+.PHONY: release views dwc_part-views dwc_part-closed dwc_part-eco dwc_part-eco-round nylon_dwc-closed nylon_dwc-eco nylon_dwc-eco-round help ci ci-function ci-early signoff signoff-dwc_part signoff-nylon_dwc own-checks
 
 help:
 	@echo "make ci          CI: lock, design, bench, mutants and coverage; the partition through global placement with its"
@@ -22,17 +22,14 @@ help:
 	@echo "make release     the views, their check, and signoff run --release at both levels"
 
 # CI
-# The function checks and the partition's placement need nothing from each other, so they run side
-# by side.
+# The function checks and the partition's placement with its early checks need nothing from each
+# other, so they run side by side.
 ci:
-	$(MAKE) -j 2 ci-function ci-partition
-	$(MAKE) ci-early
+	$(MAKE) -j 2 ci-function ci-early
 
 ci-function:
 	signoff run signoff/nylon_dwc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/nylon_dwc
 	signoff run signoff/dwc_part.toml --only lock,design -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dwc_part
-
-ci-partition: dwc_part-place
 
 # The top reads the partition as a black box with timing views, so CI writes them from the
 # placed partition; sign-off views come from the routed one.
