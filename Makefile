@@ -104,15 +104,14 @@ DWC_PART_ECO_RUN = $(DWC_PART_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl
 	ECO_SPEF=$(abspath build/dwc_part/$(DWC_PART_VARIANT)_signoff/parasitics) \
 	ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
 
-# The stage runs a second time when the first lists nets whose pins lost their access points.
+# The stage runs again when a session lists nets whose pins lost their access points
+# (flow/common/eco_sessions.sh).
 dwc_part-eco-round:
 	taskset -c $(DWC_PART_CPUS) signoff run signoff/dwc_part.toml --only parasitics -D variant=$(DWC_PART_ECO_FROM) \
 	  -j $(DWC_PART_THREADS) --out build/dwc_part/$(DWC_PART_VARIANT)_signoff
 	mkdir -p $(DWC_PART_RESULTS)
 	cp $(DWC_PART_BASE)/1_2_yosys.v $(DWC_PART_BASE)/1_synth.sdc $(DWC_PART_RESULTS)/
-	rm -f $(DWC_PART_RESULTS)/eco_access_nets.txt
-	$(DWC_PART_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco || \
-	  { test -s $(DWC_PART_RESULTS)/eco_access_nets.txt && $(DWC_PART_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_access; }
+	flow/common/eco_sessions.sh $(DWC_PART_RESULTS) $(DWC_PART_ECO_RUN)
 	$(DWC_PART_ORFS) do-6_report do-gds
 
 # Closing ECO on the routed top, in the variant eco, from sign-off's parasitics of the routed
@@ -135,9 +134,7 @@ nylon_dwc-eco-round:
 	  -j $(NYLON_DWC_SIGNOFF_JOBS) --out build/nylon_dwc/$(NYLON_DWC_VARIANT)_signoff
 	mkdir -p $(NYLON_DWC_RESULTS)
 	cp $(NYLON_DWC_BASE)/1_2_yosys.v $(NYLON_DWC_BASE)/1_synth.sdc $(NYLON_DWC_RESULTS)/
-	rm -f $(NYLON_DWC_RESULTS)/eco_access_nets.txt
-	$(NYLON_DWC_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco || \
-	  { test -s $(NYLON_DWC_RESULTS)/eco_access_nets.txt && $(NYLON_DWC_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_access; }
+	flow/common/eco_sessions.sh $(NYLON_DWC_RESULTS) $(NYLON_DWC_ECO_RUN)
 	$(NYLON_DWC_ORFS) do-6_report do-gds
 
 # Hand-off views of both levels, from the final layouts and their sign-off runs; a view that is not

@@ -114,7 +114,8 @@ foreach inst $changed_insts {
 check_placement -verbose
 
 # Wires of every net whose pins changed or whose cells moved or changed size are routed again,
-# and those of the nets that a first session of this stage listed in eco_access_nets.txt
+# and those of the nets that earlier sessions of this stage listed in eco_access_nets.txt. With
+# ECO_REROUTE_ALL set, every signal wire is removed and the nets are routed again on their guides.
 set access_file $::env(RESULTS_DIR)/eco_access_nets.txt
 set access_nets {}
 if {[file exists $access_file]} {
@@ -129,7 +130,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set redo [expr {$name in $access_nets || ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+  set redo [expr {[info exists ::env(ECO_REROUTE_ALL)] || $name in $access_nets || ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
   if {!$redo} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -164,21 +165,25 @@ if {![llength $changed_insts] && !$changed && ![llength $access_nets]} {
 
 # A pin of an untouched net can lose its access point (DRT-1231), and the router stops. A second
 # detailed_route in the same session keeps the stopped route's markers and never clears them, so
-# we list the nets named in the errors and stop. make then runs the stage once more, with the
-# wires of those nets removed as well.
+# we add the nets named in the errors to the list and stop. make then runs the stage again, with
+# the wires of the listed nets removed as well. A net that is listed already stops the stage.
 if {[info exists ::env(ECO_PRE_DETAIL_ROUTE_TCL)]} {
   source $::env(ECO_PRE_DETAIL_ROUTE_TCL)
 }
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {![llength $pins] || [llength $access_nets]} {
+  if {![llength $pins] || [info exists ::env(ECO_REROUTE_ALL)]} {
     error $message
   }
-  set channel [open $access_file w]
+  set channel [open $access_file a]
   foreach {line pin} $pins {
     regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
     set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    if {[$net getName] in $access_nets} {
+      close $channel
+      error "ECO: $pin has no access point again, on listed net [$net getName]"
+    }
     puts "ECO: $pin has no access point, net [$net getName] is listed"
     puts $channel [$net getName]
   }
