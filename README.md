@@ -68,16 +68,18 @@ Closed:
   top port by port.
 * Every own check has a release fault with a bad input (`tests/faults/`), each seen failing by
   hand (`doc/verification.rst`).
-* CI (`make ci`) runs the function checks beside the partition's placement. It passed in a fresh
-  clone with an empty HOME at commit 452df5c, in 38 minutes with two layout runs sharing the machine,
-  so its time alone was not measured.
+* CI (`make ci`) runs the function checks beside the partition's placement and its early checks.
+  It passed in a fresh clone with an empty HOME at commit d804973, in 30 minutes at low priority
+  beside a fourteen-thread layout run, so its time alone was not measured.
 
 Open:
 
-* The clean `make signoff` of one commit, then `make release`. Neither has run.
-* The partition is being rebuilt with its repair aiming 10 ps past setup and its ECO repairing
-  hold to 10 ps, since +0.8 ps and +5.7 ps leave nothing for flat timing. Not yet judged.
-* The top's detailed route, closing ECO, sign-off and flat timing in the staged flow.
+* The clean `make signoff` of commit e8ba6ef is running (`runs/clean_signoff.rst`). The partition
+  gave SIGNOFF PASS in it (setup +15.5 ps, hold +10.3 ps). The top's sign-off and the own checks
+  have not ended. `make release` has not run.
+* The closing ECO stage can stop on pins of untouched nets that lose their access point
+  (DRT-1231). It runs again with those nets' wires removed, which took four sessions and 69 minutes
+  at the partition. The cause is not known.
 * Port skew was 41.6 ps against 42.1 ps on the last top. The staged tree has not been measured.
 * The top's timing models carry no OCV derate, and each output has one clock-to-output arc from
   its longest path, so hold at the block's outputs is optimistic in them (`doc/integration.rst`).
