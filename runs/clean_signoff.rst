@@ -115,8 +115,111 @@ The closing ECO read sign-off's parasitics (setup +10.60 ps, hold +7.89 ps, abov
 hold margin), and its slew repair added seven buffers on seven nets. One session routed them
 clean in about 30 minutes.
 
-Not finished
-------------
+Sign-off, ``signoff run signoff/nylon_dwc.toml -j 12`` (38 minutes, DRC 40 of them at its
+slowest)::
 
-The top's sign-off and the own checks were still running when this record was written. Every
-check of the top that had ended by then passed (placement to LVS); DRC had not ended.
+    PASS  slack        39 of 39 items passed, 105 s
+    PASS  clocks       16 of 16 items passed, 529 s
+    PASS  drc          3 of 3 items passed, 2373 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       21 of 22 items passed, 0 s
+            fail wire_length_um: 3.6532e+05, recorded as 3.8454e+05 (within 7.69e+03)
+    SIGNOFF FAIL nylon_dwc (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, faults
+
+Every check of the layout passed. The one miss is the record: the top's wires are 5% shorter
+than on the last signed-off top, whose placement used routability-driven inflation, and
+``runs/signoff.csv`` still held that top's figures. make stopped there, so the own checks did not
+run inside ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top figure (sign-off)
+     - Last signed-off top (f33ee0c)
+     - This run
+   * - Setup, func, SS
+     - +3.3 ps
+     - +10.8 ps
+   * - Hold, FF
+     - +5.1 ps (shift)
+     - +4.9 ps (shift, ``scan_in[4]`` to ``u_part1/scan_in[0]``), +7.8 ps (func)
+   * - Port skew of ``clk_core``, FF (at most 42.1 ps)
+     - 41.6 ps
+     - 23.1 ps (18.8 ps at SS)
+   * - Clock slew at flops, TT (at most 60 ps)
+     - 44.8 ps
+     - 53.6 ps
+   * - Static IR of the top level (at most 1.2%)
+     - 0.94% VDD, 0.94% VSS
+     - 1.08% VDD, 1.02% VSS
+   * - Power, workload, TT
+     - 167.79 mW
+     - 167.71 mW
+   * - Wire length
+     - 384,537 um
+     - 365,320 um
+
+Port skew now has margin from the balanced tree, not from an ECO. Shift hold at the scan inputs
+is still about 5 ps: the ECO's own timing read +7.9 ps there and so left hold alone at its 5 ps
+margin, while sign-off, with one corner loaded, reads 3 ps less.
+
+Own checks
+----------
+
+Since make stopped at the top's sign-off, the own checks were started by hand on the same
+layouts, with the command that ``make signoff`` runs next (``make -j 4 --output-sync=target
+own-checks``, from 23:11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Check
+     - Verdict
+     - Figures
+   * - ``check-scan``
+     - pass
+     - partition 4 chains, top 20 chains with its copies (20,249 scan flops), shifted through
+   * - ``check-xprop``
+     - pass
+     - both levels
+   * - ``check-slvt``
+     - pass
+     - 6.4% of the top's cells, 2.8% of the partition's, 3.2% in all
+   * - ``check-ir``
+     - pass
+     - at 1.25 times the workload's power: top logic 1.35% VDD, 1.28% VSS; copies at most
+       1.33% VDD (``u_part3``) and 1.26% VSS (``u_part1``)
+   * - ``check-latency``
+     - pass
+     - worst 11 cycles over 138,568 sparse pixels (at most 12)
+   * - ``check-flat``
+     - **fail**
+     - func SS setup -16.8 ps, shift FF hold -3.6 ps; func FF and shift SS pass
+   * - ``check-power``
+     - pass
+     - sparse run 142.97 mW against 167.71 mW at the peak workload (one copy 27.59 against
+       33.64 mW); the sparse run's IR through both levels passes
+
+Flat timing, setup at SS in func mode and hold at FF in shift mode, by region::
+
+    top -> u_part2                352          2        -16.8
+    u_part2                      8873          0         15.5
+    top -> u_part1                 63          1         -3.6
+    u_part1                      3261          0         10.5
+
+The setup miss runs from ``u_ctrl.cfg_blocks_m1[0]`` through 300 ps of the top's buffers to
+``u_part2/blocks_m1[0]``, and the hold miss from ``scan_in[7]`` through three hold buffers at the
+top and eight buffers inside ``u_part1`` to a scan input. The top's own timing reads these paths through
+the partition's views at +10.8 ps or better and +4.9 ps. Those views leave out the 5% OCV derate
+of the copy's own data and clock paths, which flat timing applies, and that is the likely cause.
+It has not been measured path by path. Inside the copies the 10 ps margins held (+15.5 ps setup,
++10.3 ps hold at FF in func mode, +10.5 ps in shift mode).
+
+Not run
+-------
+
+``make views``, ``make check-views`` and ``make release`` on these layouts, and the tag. The
+clean run was not one uninterrupted run from an empty folder (above).

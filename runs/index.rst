@@ -370,3 +370,21 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - not run
      - not read
+   * - dwc_part, clean run from an empty build folder, ECO in four sessions (``clean_signoff``)
+     - c44ba4c
+     - GDS, SIGNOFF PASS
+     - +15.5 ps (sign-off)
+     - 0
+     - +10.3 ps
+     - 0
+     - 0
+     - 5,519 um2
+   * - nylon_dwc, clean run on the partition's final views, ECO in one session (``clean_signoff``)
+     - c44ba4c
+     - GDS, SIGNOFF FAIL on the record only; flat -16.8 ps setup, -3.6 ps hold
+     - +10.8 ps (sign-off)
+     - 0
+     - +4.9 ps
+     - 0
+     - 0
+     - 2,978 um2
