@@ -143,8 +143,9 @@ gives each copy. Every figure is taken at 1.25 times, and must stay under 3%. A 
 rail, copy or figure fails the check, and ``make check-ir-fails`` shows it failing on a case in
 ``tests/cases/ir_copy_over_limit`` with one copy over the limit.
 
-On the same layouts of commit f33ee0c, with the runs ``test=workload`` at both levels (167.79 mW in all,
-33.62 mW for each copy) and a supply of 0.7 V, the figures in percent of the supply were:
+On the layouts of the clean sign-off run of commit e8ba6ef, with the runs ``test=workload`` at
+both levels (167.71 mW in all, 33.64 mW for each copy) and a supply of 0.7 V, the figures in
+percent of the supply were:
 
 .. list-table::
    :header-rows: 1
@@ -158,63 +159,63 @@ On the same layouts of commit f33ee0c, with the runs ``test=workload`` at both l
      - At 1.25 times (%)
    * - VDD
      - top logic
-     - 0.935
+     - 1.077
      -
-     - 0.935
-     - 1.169
+     - 1.077
+     - 1.347
    * - VDD
      - ``u_part0``
-     - 0.802
-     - 0.168
+     - 0.801
+     - 0.169
      - 0.970
      - 1.213
    * - VDD
      - ``u_part1``
      - 0.760
-     - 0.168
-     - 0.929
-     - 1.161
+     - 0.169
+     - 0.930
+     - 1.162
    * - VDD
      - ``u_part2``
      - 0.706
-     - 0.168
-     - 0.874
-     - 1.093
+     - 0.169
+     - 0.875
+     - 1.094
    * - VDD
      - ``u_part3``
-     - 0.893
-     - 0.168
-     - 1.062
-     - 1.327
+     - 0.894
+     - 0.169
+     - 1.063
+     - 1.329
    * - VSS
      - top logic
-     - 0.939
+     - 1.021
      -
-     - 0.939
-     - 1.174
+     - 1.021
+     - 1.277
    * - VSS
      - ``u_part0``
      - 0.675
-     - 0.177
-     - 0.852
-     - 1.065
+     - 0.176
+     - 0.851
+     - 1.064
    * - VSS
      - ``u_part1``
-     - 0.833
-     - 0.177
+     - 0.834
+     - 0.176
      - 1.010
      - 1.263
    * - VSS
      - ``u_part2``
-     - 0.757
-     - 0.177
-     - 0.934
-     - 1.168
+     - 0.758
+     - 0.176
+     - 0.933
+     - 1.167
    * - VSS
      - ``u_part3``
      - 0.757
-     - 0.177
-     - 0.934
+     - 0.176
+     - 0.933
      - 1.167
 
 The drop maps show each supply terminal's drop, so a copy appears as one point at its centre. The

@@ -218,8 +218,31 @@ of the copy's own data and clock paths, which flat timing applies, and that is t
 It has not been measured path by path. Inside the copies the 10 ps margins held (+15.5 ps setup,
 +10.3 ps hold at FF in func mode, +10.5 ps in shift mode).
 
+Record and views
+----------------
+
+``signoff run signoff/nylon_dwc.toml --record -j 7 --out build/signoff-record/nylon_dwc`` on the
+same layouts, beside the own checks (from 23:11, 66 minutes)::
+
+    SIGNOFF PASS nylon_dwc: 30 passed; not applicable: frozen, antenna, faults, record
+
+It renewed the top's figures in ``runs/signoff.csv``. The partition's row was not renewed: its
+record check passed within the bars.
+
+``make views-only`` then wrote every view from these layouts, and ``make check-views`` gave::
+
+    corner SS, model nylon_dwc_slow.lib, tolerance 10 ps
+    input setup       203         85.1         85.5           10.7  ahb_hwdata[14]
+    VIEWS FAIL: 2 port checks differ by more than 10 ps, first ahb_hwdata[29] setup: layout 1578.9 ps, model 1589.1 ps
+    corner FF, model nylon_dwc_fast.lib, tolerance 10 ps
+    VIEWS PASS: 734 port checks at FF within 10 ps of the routed top
+
+The 10.7 ps lies on the long ``ahb_hwdata`` nets, as on the last signed-off top (9.8 ps there).
+It is listed in ``signoff/pending``.
+
 Not run
 -------
 
-``make views``, ``make check-views`` and ``make release`` on these layouts, and the tag. The
-clean run was not one uninterrupted run from an empty folder (above).
+``make release`` and the tag. The clean run was not one uninterrupted run from an empty folder
+(above), and the own checks, the recording run and the views were started by hand after make
+stopped at the top's record.

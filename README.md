@@ -22,7 +22,7 @@ layouts (`runs/clean_signoff.rst`). `signoff` is the project's sign-off command.
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | `signoff run signoff/dwc_part.toml` |
 | Partition setup, hold | 841.75 ps, 25 ps / 8 ps uncertainty, 5% OCV | +15.5 ps, +10.3 ps (FF) | partition sign-off |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 30 checks pass, the record fails (wire length 5% below the recorded top) | `signoff run signoff/nylon_dwc.toml` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** in the run: 30 checks pass, the record fails (wire length 5% below the recorded top); SIGNOFF PASS on the same layout with `--record` (record not applicable) | `signoff run signoff/nylon_dwc.toml` |
 | Top setup, func | 841.75 ps | +10.8 ps (TT +116.2, FF +163.7) | top sign-off |
 | Top hold, func and shift | 8 ps uncertainty | +4.9 ps (FF, shift), +7.8 ps (FF, func) | top sign-off |
 | Shift mode (100 MHz), top setup | met | +425.4 ps | top sign-off |
@@ -64,17 +64,17 @@ Closed:
   from the tree (23.1 ps against 42.1 ps), not from an ECO.
 * Own checks on the clean run's layouts: scan shift, four-state reset, SLVT share, IR through both
   levels per copy, and worst latency pass.
-* Hand-off views (`make views`) and their check (`make check-views`), and a release fault with a
-  bad input for every own check (`doc/verification.rst`). Not run on the clean run's layouts.
+* A release fault with a bad input for every own check (`doc/verification.rst`).
 * CI (`make ci`) runs the function checks beside the partition's placement and its early checks.
   It passed in a fresh clone with an empty HOME at commit d804973, in 30 minutes at low priority
   beside a fourteen-thread layout run, so its time alone was not measured.
 
 Open:
 
-* The top's record: its wire length (365,320 um) is 5% below the recorded 384,537 um of the last
-  signed-off top, which was placed with routability-driven inflation. A sign-off run with
-  `--record` on the clean run's layouts renews the figures.
+* The top's record: its wire length (365,320 um) was 5% below the recorded 384,537 um of the last
+  signed-off top, which was placed with routability-driven inflation. A second whole sign-off run
+  of the same layout with `--record` gave SIGNOFF PASS with the record not applicable and renewed
+  `runs/signoff.csv`. The record check against those figures passes only in a later clean run.
 * Flat timing: func setup -16.8 ps at SS into `u_part2` and shift hold -3.6 ps at FF from
   `scan_in[7]` into `u_part1`, where the top's own timing reads +10.8 ps or better and +4.9 ps.
   The partition's timing views leave out the OCV derate of the copy's own paths, which is the
@@ -83,7 +83,9 @@ Open:
   at commit bb1220f on pins that lost their access points (DRT-1231), and the run was started again
   at e8ba6ef, whose changes no earlier stage reads. The ECO then took four sessions and 69 minutes.
   The cause of the lost access points is not known.
-* `make views`, `make check-views` and `make release` on the clean run's layouts. Not run.
+* `make views` wrote every view from the clean run's layouts. `make check-views` passes at FF but
+  fails at SS: the slow model reads `ahb_hwdata` input setup up to 10.7 ps away from the routed
+  top, over its 10 ps tolerance (in `signoff/pending`). `make release` and the tag have not run.
 * The top's timing models carry no OCV derate, and each output has one clock-to-output arc from
   its longest path, so hold at the block's outputs is optimistic in them (`doc/integration.rst`).
 
