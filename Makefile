@@ -41,7 +41,10 @@ ci-early: dwc_part-place
 	  -D part=build/dwc_part/results/asap7/dwc_part/base
 
 # Partition abstract and timing views, each corner in a session of its own, since with several
-# corners loaded the fast view gets the slow clock-to-output
+# corners loaded the fast view gets the slow clock-to-output. write_timing_model leaves the SDC's
+# OCV derates out of the model, so scripts/model_derate.tcl then adds the derates' share of the
+# copy's own data and clock paths to each input's setup and hold arcs (flat timing read paths into
+# a copy up to 27.6 ps worse than the top's own timing without it).
 DWC_PART_VIEW_STAGE ?= 6_final
 
 # The views read the committed SDC again with DWC_PART_TIMING_MODEL set, which drops the port
@@ -59,6 +62,15 @@ dwc_part-views:
 	$(DWC_PART_VIEW_ORFS) CORNERS=fast
 	$(DWC_PART_VIEW_ORFS) CORNERS=typical \
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib'
+	spef=$(DWC_PART_RESULTS)/$(DWC_PART_VIEW_STEM).spef; [ -f $$spef ] || spef=none; \
+	for view in SS:slow FF:fast TT:typical; do \
+	  MODEL_CORNER=$${view%%:*} MODEL_LIB=$(DWC_PART_RESULTS)/dwc_part_$${view#*:}.lib MODEL_SPEF=$$spef \
+	  MODEL_ODB=$(DWC_PART_RESULTS)/$(DWC_PART_VIEW_STEM).odb MODEL_SDC=$(DWC_PART_ROOT)/constraints/dwc_part.sdc \
+	    taskset -c $(DWC_PART_CPUS) openroad -no_init -no_splash -threads 1 -exit $(DWC_PART_ROOT)/scripts/model_derate.tcl \
+	    > $(DWC_PART_RESULTS)/model_derate_$${view%%:*}.log 2>&1; \
+	  grep '^MODEL DERATE' $(DWC_PART_RESULTS)/model_derate_$${view%%:*}.log; \
+	  grep -q '^MODEL DERATE:' $(DWC_PART_RESULTS)/model_derate_$${view%%:*}.log || exit 1; \
+	done
 
 # Sign-off of both levels, from a clean checkout to GDS
 # The top needs only the partition's views, so with make -j 2 the partition's sign-off runs beside
@@ -115,7 +127,9 @@ dwc_part-eco-round:
 	$(DWC_PART_ORFS) do-6_report do-gds
 
 # Closing ECO on the routed top, in the variant eco, from sign-off's parasitics of the routed
-# layout
+# layout. Hold is repaired to 8 ps: with both corners loaded, the ECO read shift hold at the scan
+# inputs 3 ps better than sign-off, which loads one (+7.9 against +4.9 ps in the clean run of
+# e8ba6ef).
 NYLON_DWC_BASE = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/base
 NYLON_DWC_FINAL = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco
 
@@ -127,7 +141,7 @@ NYLON_DWC_ECO_RUN = $(NYLON_DWC_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.t
 	ECO_SPEF=$(abspath build/nylon_dwc/$(NYLON_DWC_VARIANT)_signoff/parasitics) \
 	ECO_ROUTE_LAYERS_TCL=$(abspath flow/nylon_dwc/fastroute.tcl) \
 	ECO_PRE_PLACE_TCL=$(abspath flow/nylon_dwc/pre_detail_place.tcl) ECO_PADDING_SITES=0 \
-	ECO_PRE_DETAIL_ROUTE_TCL=$(abspath flow/nylon_dwc/pre_detail_route.tcl)
+	ECO_PRE_DETAIL_ROUTE_TCL=$(abspath flow/nylon_dwc/pre_detail_route.tcl) ECO_HOLD_MARGIN=8
 
 nylon_dwc-eco-round:
 	signoff run signoff/nylon_dwc.toml --only parasitics -D variant=$(NYLON_DWC_ECO_FROM) -D part=$(or $(DWC_PART_VIEWS),$(DWC_PART_FINAL)) \
