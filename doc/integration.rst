@@ -32,7 +32,9 @@ writes the same views without running sign-off first, from the folders named by
    * - ``dwc_part.gds``, ``dwc_part.lef``
      - Layout and abstract of the partition.
    * - ``dwc_part_slow.lib``, ``dwc_part_typical.lib``, ``dwc_part_fast.lib``
-     - Timing models of the partition, written by ``dwc_part-views``.
+     - Timing models of the partition, written by ``dwc_part-views`` one corner a session. The
+       OCV derate of the partition's own data and clock paths is added to each input's setup and
+       hold arcs (below).
    * - ``nylon_dwc.v``, ``dwc_part.v``
      - Final netlists.
    * - ``nylon_dwc_SS.spef``, ``nylon_dwc_FF.spef``, ``dwc_part_SS.spef``, ``dwc_part_FF.spef``
@@ -51,9 +53,16 @@ writes the same views without running sign-off first, from the folders named by
        of ``make check-power``, and the comparison of the two.
 
 The timing models are written from the SDC with ``NYLON_DWC_TIMING_MODEL`` set, which leaves out
-the port drivers, because ``write_timing_model`` would count them into every arc. They carry no
-OCV derate either, since ``write_timing_model`` leaves the SDC's derates out, so the chip applies
-its own. Each output has one clock-to-output arc, from its longest path. Hold at the block's
+the port drivers, because ``write_timing_model`` would count them into every arc. The top's models
+carry no OCV derate, since ``write_timing_model`` leaves the SDC's derates out, so the chip applies
+its own. Its derate then reaches the models' clock-to-output arcs, which are cell delays, but not
+their setup and hold arcs: a check at an input of ``nylon_dwc`` holds the block's own data path and
+clock insertion without derate. The partition's models, which the top's own closure reads, have
+that share added by ``scripts/model_derate.tcl``: it times each input of the layout as the model
+does, with the SDC's derates and without them, and adds the difference of the pin's worst setup
+and hold slack to its arcs, per data edge. Without it, flat timing read paths from the top into a
+copy up to 27.6 ps of setup and 8.5 ps of hold worse than the top's own timing did (clean run of
+e8ba6ef). Each output has one clock-to-output arc, from its longest path. Hold at the block's
 outputs must therefore be checked against the shortest paths, which only the routed top gives.
 
 ``make check-views`` reads each model back into OpenSTA as a black box in a wrapper with the
