@@ -1,6 +1,11 @@
 # Flat timing of the top with every partition copy, in OpenSTA
 # Run with ::argv set to: MODE CORNER SDC TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF REFERENCE
-# (a SPEF given as "none" leaves wires and clocks ideal, for trials on synthesized netlists)
+# (a SPEF given as "none" leaves wires and clocks ideal, for trials on synthesized netlists).
+# PART_NETLIST given as model:FOLDER reads the partition's timing model of the corner from FOLDER
+# instead (PART_SPEF is then not read), which times the top as its own sign-off does.
+# With FLAT_BOUNDARY set, the worst setup and hold slack at each pin of the top that connects to a
+# copy is written to that file; a model run lists the pins, and a flat run given the same file
+# adds its own column, so that the two analyses can be compared at the copies' edges.
 
 proc fail {message} {
   puts "FLAT FAIL: $message"
@@ -11,6 +16,10 @@ if {[llength $::argv] != 8} {
   fail "expected MODE CORNER SDC TOP_NETLIST TOP_SPEF PART_NETLIST PART_SPEF REFERENCE, got: $::argv"
 }
 lassign $::argv mode corner sdc top_netlist top_spef part_netlist part_spef reference
+set model ""
+if {[regexp {^model:(.+)$} $part_netlist -> model]} {
+  set part_spef $top_spef
+}
 if {$mode ni {func shift}} {
   fail "mode $mode is neither func nor shift"
 }
@@ -20,7 +29,7 @@ if {![dict exists $roles $corner]} {
   fail "corner $corner is not one of [dict keys $roles]"
 }
 set role [dict get $roles $corner]
-foreach file [list $sdc $top_netlist $part_netlist] {
+foreach file [list $sdc $top_netlist [expr {$model eq "" ? $part_netlist : $sdc}]] {
   if {![file isfile $file]} {
     fail "$file does not exist"
   }
@@ -67,10 +76,21 @@ proc first_module {file} {
   return $name
 }
 set top [first_module $top_netlist]
-set part [first_module $part_netlist]
+if {$model ne ""} {
+  set model_lib $model/dwc_part_$role.lib
+  if {![file isfile $model_lib]} {
+    fail "$model_lib does not exist"
+  }
+  read_liberty $model_lib
+  set part dwc_part
+} else {
+  set part [first_module $part_netlist]
+}
 if {[catch {
   read_verilog $top_netlist
-  read_verilog $part_netlist
+  if {$model eq ""} {
+    read_verilog $part_netlist
+  }
   link_design $top
 } message]} {
   fail "cannot link $top: $message"
@@ -90,8 +110,10 @@ puts "$top with [llength $copies] copies of $part ([join [lsort $copies] {, }]),
 # Parasitics, the partition's once for each copy
 if {$parasitics} {
   read_spef $top_spef
-  foreach copy $copies {
-    read_spef -path $copy $part_spef
+  if {$model eq ""} {
+    foreach copy $copies {
+      read_spef -path $copy $part_spef
+    }
   }
 } else {
   puts "no parasitics: ideal wires and clocks"
@@ -235,6 +257,65 @@ foreach {check side} {setup max hold min} {
     sta::report_path_end $worst_end
     lappend worst_paths "$check, $key" [sta::redirect_string_end]
   }
+}
+
+# Slack at the copies' edges: the top's pins on each net to or from a copy, found in a model run
+if {[info exists ::env(FLAT_BOUNDARY)]} {
+  set boundary $::env(FLAT_BOUNDARY)
+  set column [expr {$model eq "" ? "flat" : "model"}]
+  if {$model ne ""} {
+    set pins {}
+    foreach copy $copies {
+      foreach copy_pin [get_pins $copy/*] {
+        set net [get_nets -quiet -of_objects $copy_pin]
+        if {$net eq ""} continue
+        foreach pin [get_pins -quiet -of_objects $net] {
+          set name [get_full_name $pin]
+          if {[region $pin $copies] eq "top" && ![dict exists $pins $name]} {
+            dict set pins $name [get_full_name $copy_pin]
+          }
+        }
+      }
+    }
+    set rows {}
+    dict for {name copy_pin} $pins {
+      lappend rows [list $name $copy_pin]
+    }
+  } else {
+    if {![file isfile $boundary]} {
+      fail "$boundary does not exist (run the model first)"
+    }
+    set stream [open $boundary]
+    set rows {}
+    foreach line [lrange [split [string trim [read $stream]] \n] 1 end] {
+      lappend rows [lrange [split $line \t] 0 3]
+    }
+    close $stream
+  }
+  if {![llength $rows]} {
+    fail "no pin of the top connects to a copy"
+  }
+  set out [open $boundary.tmp w]
+  set header {pin copy_pin model_setup_ps model_hold_ps}
+  if {$model eq ""} {
+    lappend header flat_setup_ps flat_hold_ps
+  }
+  puts $out [join $header \t]
+  foreach row $rows {
+    set pin [get_pins -quiet [lindex $row 0]]
+    if {$pin eq ""} {
+      fail "[lindex $row 0] is not in $top"
+    }
+    set values {}
+    foreach side {max min} {
+      set slack [get_property $pin slack_$side]
+      lappend values [expr {[string is double -strict $slack] && abs($slack) < 1e29 ? [format %.2f $slack] : "-"}]
+    }
+    puts $out [join [concat $row $values] \t]
+  }
+  close $out
+  file rename -force $boundary.tmp $boundary
+  puts "boundary: [llength $rows] pins of the top, $column slacks in $boundary"
 }
 
 puts ""
