@@ -133,19 +133,28 @@ dwc_part-eco-round:
 NYLON_DWC_BASE = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/base
 NYLON_DWC_FINAL = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco
 
+# A second round reads sign-off's parasitics of the first round's layout and repairs it in place.
+# The first round's hold buffers change the pins of nets that the router then lays anew on new
+# guides: in the clean run of 87a080e one 105-load net so rerouted added 38 ps to a path, and the
+# top's setup went from the ECO's +5.2 ps to -47.0 ps at sign-off. Where the second round finds
+# nothing to repair, it keeps the layout as it is.
 nylon_dwc-eco:
 	$(MAKE) nylon_dwc-eco-round NYLON_DWC_VARIANT=eco NYLON_DWC_ECO_FROM=base
+	$(MAKE) nylon_dwc-eco-round NYLON_DWC_VARIANT=eco NYLON_DWC_ECO_FROM=eco \
+	  NYLON_DWC_ECO_OUT=build/nylon_dwc/eco_round2_signoff
 
 NYLON_DWC_ECO_RUN = $(NYLON_DWC_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
 	ECO_SOURCE=$(NYLON_DWC_WORK)/results/asap7/nylon_dwc/$(NYLON_DWC_ECO_FROM) \
-	ECO_SPEF=$(abspath build/nylon_dwc/$(NYLON_DWC_VARIANT)_signoff/parasitics) \
+	ECO_SPEF=$(abspath $(NYLON_DWC_ECO_OUT)/parasitics) \
 	ECO_ROUTE_LAYERS_TCL=$(abspath flow/nylon_dwc/fastroute.tcl) \
 	ECO_PRE_PLACE_TCL=$(abspath flow/nylon_dwc/pre_detail_place.tcl) ECO_PADDING_SITES=0 \
 	ECO_PRE_DETAIL_ROUTE_TCL=$(abspath flow/nylon_dwc/pre_detail_route.tcl) ECO_HOLD_MARGIN=8
 
+NYLON_DWC_ECO_OUT ?= build/nylon_dwc/$(NYLON_DWC_VARIANT)_signoff
+
 nylon_dwc-eco-round:
 	signoff run signoff/nylon_dwc.toml --only parasitics -D variant=$(NYLON_DWC_ECO_FROM) -D part=$(or $(DWC_PART_VIEWS),$(DWC_PART_FINAL)) \
-	  -j $(NYLON_DWC_SIGNOFF_JOBS) --out build/nylon_dwc/$(NYLON_DWC_VARIANT)_signoff
+	  -j $(NYLON_DWC_SIGNOFF_JOBS) --out $(NYLON_DWC_ECO_OUT)
 	mkdir -p $(NYLON_DWC_RESULTS)
 	cp $(NYLON_DWC_BASE)/1_2_yosys.v $(NYLON_DWC_BASE)/1_synth.sdc $(NYLON_DWC_RESULTS)/
 	flow/common/eco_sessions.sh $(NYLON_DWC_RESULTS) $(NYLON_DWC_ECO_RUN)
