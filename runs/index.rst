@@ -388,3 +388,30 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - 0
      - 2,978 um2
+   * - dwc_part, second clean run, models with the partition's own derate (``clean_signoff_2``)
+     - c44ba4c
+     - GDS, SIGNOFF PASS
+     - +15.5 ps (sign-off)
+     - 0
+     - +10.3 ps
+     - 0
+     - 0
+     - 5,519 um2
+   * - nylon_dwc, second clean run, first ECO round (``clean_signoff_2``)
+     - c44ba4c
+     - GDS, SIGNOFF FAIL (setup, record)
+     - -47.0 ps (sign-off)
+     - -2.02 ns
+     - +8.1 ps
+     - 0
+     - 0
+     - 2,992 um2
+   * - nylon_dwc, second clean run, second ECO round (``clean_signoff_2``)
+     - c44ba4c
+     - GDS, SIGNOFF FAIL (setup, record); flat -18.4 ps in the top, -11.5 ps into ``u_part2``
+     - -18.4 ps (sign-off)
+     - -0.50 ns
+     - +8.1 ps
+     - 0
+     - 0
+     - 2,992 um2

@@ -39,7 +39,17 @@ On the placed layout (estimated wires, ideal clock) it moved all 334 check arcs 
     MODEL DERATE: FF, 168 inputs, 334 check arcs moved; worst setup +6.9 ps (res_ready rise), worst hold +2.3 ps (res_ready fall)
     MODEL DERATE: TT, 168 inputs, 334 check arcs moved; worst setup +9.0 ps (res_ready rise), worst hold +3.0 ps (res_ready fall)
 
-On a routed layout the clock insertion inside the copy adds its 5% as well. A value made
+On a routed layout the clock insertion inside the copy adds its 5% as well. On the routed and
+closed partition of the run of 87a080e (``clean_signoff_2.rst``)::
+
+    MODEL DERATE: SS, 168 inputs, 334 check arcs moved; worst setup +30.1 ps (res_ready fall), worst hold +23.7 ps (scan_in[3] fall)
+    MODEL DERATE: FF, 168 inputs, 334 check arcs moved; worst setup +19.0 ps (scan_en fall), worst hold +14.4 ps (scan_in[3] fall)
+    MODEL DERATE: TT, 168 inputs, 334 check arcs moved; worst setup +21.8 ps (scan_en fall), worst hold +17.7 ps (scan_in[3] fall)
+
+The top built on these models repaired the shift hold into ``u_part1`` (flat +16.6 ps, against
+-3.6 ps before). The setup path into ``u_part2`` still missed flat (-11.5 ps) where the top read
++12.7 ps: the models' arcs are scalars at an ideal input transition, which the derate does not
+cover (``clean_signoff_2.rst``). A value made
 unreadable in a copy of the model stopped it::
 
     MODEL DERATE FAIL: unreadable value '-70.0x' in the hold_rising arc of res_ready

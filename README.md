@@ -9,46 +9,47 @@ one hardened partition, `dwc_part`, with 24 SRAM macros in all.
 
 ![nylon_dwc routed](runs/nylon_dwc_route.png)
 
-The picture is the top of the clean sign-off run (commit e8ba6ef, variant `eco`): the four
-partition copies (grey), the top's SRAM macros (orange), its cells (blue) and its M7 signal links
-(red), drawn by `scripts/layout_picture.py`.
+The picture is the top of the second clean sign-off run (variant `eco` after the second round of
+its closing ECO, commit 4c40eb9 on the layouts of 87a080e): the four partition copies (grey), the
+top's SRAM macros (orange), its cells (blue) and its M7 signal links (red), drawn by
+`scripts/layout_picture.py`.
 
 ## Targets and results
 
-The figures come from the clean `make -j 2 signoff` of commit e8ba6ef and the own checks on its
-layouts (`runs/clean_signoff.rst`). `signoff` is the project's sign-off command.
+The figures come from the second clean sign-off run (`runs/clean_signoff_2.rst`): `make -j 2
+signoff` of commit 87a080e from an empty build folder, then the top's second ECO round of commit
+4c40eb9, its sign-off and the own checks, run by hand in the same folder after make stopped at the
+top's first sign-off. `signoff` is the project's sign-off command.
 
 | Target (SS 0.63 V 100 C, hold also at FF) | Limit | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | `signoff run signoff/dwc_part.toml` |
 | Partition setup, hold | 841.75 ps, 25 ps / 8 ps uncertainty, 5% OCV | +15.5 ps, +10.3 ps (FF) | partition sign-off |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** in the run: 30 checks pass, the record fails (wire length 5% below the recorded top); SIGNOFF PASS on the same layout with `--record` (record not applicable) | `signoff run signoff/nylon_dwc.toml` |
-| Top setup, func | 841.75 ps | +10.8 ps (TT +116.2, FF +163.7) | top sign-off |
-| Top hold, func and shift | 8 ps uncertainty | +4.9 ps (FF, shift), +7.8 ps (FF, func) | top sign-off |
-| Shift mode (100 MHz), top setup | met | +425.4 ps | top sign-off |
-| Top slew | 320 ps | worst 285.8 ps (SS) | top sign-off |
-| Clock slew at flops, port skew | 60 ps (TT); 42.1 ps | 53.6 ps; port skew 23.1 ps (FF) | sign-off clocks |
-| Static IR of the top level, workload power | 1.2% per rail | 1.08% VDD, 1.02% VSS | top sign-off |
-| Static IR, 1.25 x peak power, levels summed | 3% per rail | 1.35% VDD, 1.28% VSS in the top logic; per copy at most 1.33% | `make check-ir` |
-| Flat timing, both levels | met in both modes at SS and FF | **missed**: setup -16.8 ps (func, SS, into `u_part2`), hold -3.6 ps (shift, FF, into `u_part1`); inside copies +15.5 and +10.3 ps | `make check-flat` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: setup and the record fail, 29 checks pass | `signoff run signoff/nylon_dwc.toml` |
+| Top setup, func | 841.75 ps | **-18.4 ps** at SS on 78 endpoints in `u_parser` (TT +104.3, FF +166.2) | top sign-off |
+| Top hold, func and shift | 8 ps uncertainty | +8.1 ps (FF) | top sign-off |
+| Shift mode (100 MHz), top setup | met | +363.7 ps | top sign-off |
+| Clock slew at flops, port skew | 60 ps (TT); 42.1 ps | 46.8 ps; port skew 30.2 ps (FF) | sign-off clocks |
+| Static IR of the top level, workload power | 1.2% per rail | 1.09% VDD, 1.11% VSS | top sign-off |
+| Static IR, 1.25 x peak power, levels summed | 3% per rail | 1.36% VDD, 1.38% VSS in the top logic; per copy at most 1.33% | `make check-ir` |
+| Flat timing, both levels | met in both modes at SS and FF | **missed** in func at SS: -18.4 ps in the top (the sign-off miss), -11.5 ps into `u_part2`; shift and FF pass; inside copies +15.5 and +10.3 ps | `make check-flat` |
 | Sparse throughput | at least 0.98 pixel per cycle | 0.9965 | bench `+test=sparse` |
 | Dense throughput (peak workload) | at most 3.06 cycles per pixel | 2.6685 | bench `+test=workload` |
 | Peak workload length | under 50,000 cycles | 37,426 | bench `+test=workload` |
 | Latency, window of at most three taps | at most 12 cycles | 11 worst | `make check-latency` |
-| SLVT share | at most 35% of cells | 3.2% in all | `make check-slvt` |
+| SLVT share | at most 35% of cells | pass at every level | `make check-slvt` |
 | Partition die | 22,460 um2 goal, 56% | 149.85 um square (22,455 um2) | floorplan check, sign-off |
 | Top die | 118,000 um2 goal, channels at most 8 um | 353.54 x 333.72 um (117,983 um2) | top sign-off |
 | DRC, LVS, routing | clean | both levels pass | sign-off |
-| Full scan | every flop | every chain shifted through: 4 in the partition, 20 in the top with its copies | `make check-scan` |
-| Sparse run's power | reported | 142.97 mW against 167.71 mW at the peak workload; IR of the sparse run passes | `make check-power` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.4% and 99.0%; 90.0% and 100% (top) | `signoff --only coverage,mutants` |
+| Full scan | every flop | every chain shifted through at both levels | `make check-scan` |
+| Peak and sparse power | reported | 167.77 mW at the peak workload; IR of the sparse run passes | sign-off, `make check-power` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | top 99.4% and 99.0%, 90.0% and 100%; partition 99.2% and 99.3%, 96.7% and 100% | `signoff --only coverage,mutants` |
 
 ## Status
 
-**Not signed off, not released.** The clean run built both levels from an empty build folder with
-the committed scripts. The partition is signed off. The top passes every check of its layout but
-fails the record of its figures, and flat timing misses two paths at the top's edge with the
-copies. Both stand in `signoff/pending`.
+**Not signed off, not released.** The partition is signed off from an empty build folder. The top
+misses setup by 18.4 ps after two closing ECO rounds, and flat timing misses one path into a copy.
+Each stands in `signoff/pending` with its figure.
 
 Closed:
 
@@ -56,38 +57,37 @@ Closed:
   coverage and mutants pass on the RTL of this commit, including the frame-done acknowledge kept
   through an AHB reset (design review R17, `doc/plan.rst`, "RTL freeze").
 * Staged flow: port drivers at placement, the partition's clock entry buffer and the top's
-  far-sink buffers in the tree stage, one closing ECO stage a level. It repeats exactly at its
-  pinned thread counts.
+  far-sink buffers in the tree stage, closing ECO stages that read sign-off's parasitics. It
+  repeats exactly at its pinned thread counts: the partition came out with the same figures in
+  both clean runs.
 * Partition: SIGNOFF PASS from an empty build folder, with 10 ps of setup and hold margin, which
   flat timing keeps inside every copy (+15.5 ps setup, +10.3 ps hold).
-* Top: placed, balanced, routed and closed on the partition's final views. Port skew has margin
-  from the tree (23.1 ps against 42.1 ps), not from an ECO.
-* Own checks on the clean run's layouts: scan shift, four-state reset, SLVT share, IR through both
-  levels per copy, and worst latency pass.
+* The partition's timing models carry the OCV derate of its own paths, which `write_timing_model`
+  leaves out (`runs/model_derate.rst`). The top built on them repaired the shift hold into
+  `u_part1` that flat timing had found (+16.6 ps, -3.6 ps before).
+* Own checks on the run's layouts: scan shift, four-state reset, SLVT share, IR through both
+  levels per copy, worst latency and the sparse run's power pass.
 * A release fault with a bad input for every own check (`doc/verification.rst`).
 * CI (`make ci`) runs the function checks beside the partition's placement and its early checks.
-  It passed in a fresh clone with an empty HOME at commit d804973, in 30 minutes at low priority
-  beside a fourteen-thread layout run, so its time alone was not measured.
 
 Open:
 
-* The top's record: its wire length (365,320 um) was 5% below the recorded 384,537 um of the last
-  signed-off top, which was placed with routability-driven inflation. A second whole sign-off run
-  of the same layout with `--record` gave SIGNOFF PASS with the record not applicable and renewed
-  `runs/signoff.csv`. The record check against those figures passes only in a later clean run.
-* Flat timing: func setup -16.8 ps at SS into `u_part2` and shift hold -3.6 ps at FF from
-  `scan_in[7]` into `u_part1`, where the top's own timing reads +10.8 ps or better and +4.9 ps.
-  The partition's timing views leave out the OCV derate of the copy's own paths, which is the
-  likely cause.
-* The run is not one uninterrupted run from an empty folder: the partition's closing ECO stopped
-  at commit bb1220f on pins that lost their access points (DRT-1231), and the run was started again
-  at e8ba6ef, whose changes no earlier stage reads. The ECO then took four sessions and 69 minutes.
-  The cause of the lost access points is not known.
-* `make views` wrote every view from the clean run's layouts. `make check-views` passes at FF but
-  fails at SS: the slow model reads `ahb_hwdata` input setup up to 10.7 ps away from the routed
-  top, over its 10 ps tolerance (in `signoff/pending`). `make release` and the tag have not run.
+* Top setup: -18.4 ps at SS on 78 endpoints from `u_parser.head_dest` to `spare_tok_data`. The
+  first ECO round's hold buffers made the router lay a 105-load net anew, 38 ps slower on one
+  branch (-47.0 ps at sign-off). The second round read +6.3 ps after its repair, but the resizer
+  times the nets it changes without wires (EST-0027), so it reads them optimistically.
+* Flat timing: -11.5 ps into `u_part2` where the top's own timing reads +12.7 ps. The partition's
+  models have scalar setup and hold arcs at an ideal input transition, and flat timing reads up to
+  39 ps worse setup at the copies' edges (the likely cause, reasoned, not measured pin by pin).
+* `make check-views` (SS): the top's slow model differs by up to 10.7 ps on `ahb_hwdata` from the
+  routed top (10 ps tolerance), the same scalar-arc form.
+* Neither clean run was one uninterrupted run: make stopped at the top's first sign-off, and the
+  second ECO round and what followed were run by hand. The closing ECO's router also loses access
+  points on scan pins of untouched nets (DRT-1231); the stage routes again, one to three more
+  sessions, cause unknown.
 * The top's timing models carry no OCV derate, and each output has one clock-to-output arc from
   its longest path, so hold at the block's outputs is optimistic in them (`doc/integration.rst`).
+* Release 1.0 and its tag are not made (`runs/release_attempt.rst`).
 
 ## Using the repository
 
