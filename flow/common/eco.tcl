@@ -48,12 +48,21 @@ if {[info exists ::env(ECO_ROUTE_LAYERS_TCL)]} {
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
+# A net whose pins the repair connects or disconnects loses the parasitics read from sign-off's
+# SPEF, and the resizer then times it without wires (EST-0027). Every net is first estimated from
+# its global route and the SPEF read again over it, so that untouched nets keep sign-off's
+# parasitics and changed or new nets get their global route's.
+estimate_parasitics -global_routing
+read_spef -corner slow $::env(ECO_SPEF)/SS.spef
+read_spef -corner fast $::env(ECO_SPEF)/FF.spef
 repair_design -slew_margin 10
 set setup_margin 5
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
-repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"
+# No pin swaps: a swap reconnects two pins of a net, which then loses sign-off's parasitics. In the
+# run of 87a080e and 4c40eb9 the second round read +6.3 ps after fifteen swaps, and sign-off -18.4 ps.
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,buffer"
 
 # Hold is repaired only if the fast corner falls under ECO_HOLD_MARGIN (5 ps unless set). Inside a
 # partition copy flat timing reads hold 4 to 6 ps worse than the partition alone, so the partition
