@@ -222,3 +222,44 @@ The run is not one uninterrupted ``make signoff``: make stopped at the top's fir
 the second ECO round, the second sign-off, the own checks, the views and the release runs were
 started by hand in the same folder. The views, ``check-views`` and the release runs are recorded
 in ``release_attempt.rst``. No tag was made.
+
+Third round, on the fixed ECO (experiment)
+------------------------------------------
+
+The second round's optimism came from its repair, not from the router. Resizing a cell keeps its
+nets' parasitics from the SPEF (a trial upsizing of ``place7314`` read the same -12.1 ps with and
+without the step below), but a pin swap or a new buffer connects or disconnects pins, which
+drops the net's parasitics, and the resizer then times that net without wires. Commit bf42b49
+estimates every net from its global route and reads the SPEF again over it, so that changed nets
+keep an estimate, and leaves pin swaps out of the setup repair. Its closing ECO was run once more
+by hand on the second round's layout, into a variant of its own (``make nylon_dwc-eco-round
+NYLON_DWC_VARIANT=eco3 NYLON_DWC_ECO_FROM=eco NYLON_DWC_ECO_OUT=build/nylon_dwc/eco3_signoff``,
+21 minutes, one session): four cells upsized and three buffers added, all in ``u_parser``. It read
++6.0 ps after its repair, and sign-off's parasitics and slack read +3.8 ps setup and +8.1 ps hold::
+
+    FAIL  slack        39 of 40 items passed, 79 s
+            fail pending/setup/func/SS: nothing fails under the pending row nylon_dwc:slack:setup/func/SS: remove the row
+    figures: period_ns=0.84175 setup_slack_ns=0.003784 hold_slack_ns=0.008088
+
+The row was then removed (fac2acf). Flat timing on this layout (``make check-flat`` with
+``TOP_RESULTS``, ``TOP_SIGNOFF`` and ``CHECKS_WORK`` pointed at it), func SS::
+
+    top                          6358          0          3.8
+    top -> u_part2                352          3        -11.6
+    u_part2 -> top                201          4         -5.1
+
+func FF, shift SS and shift FF pass. The top's own miss is gone; the path into ``u_part2`` is as
+before, and four paths from ``u_part2`` into the changed ``u_parser`` logic now miss flat by
+5.1 ps, which the top's own timing through the models passes: the same disagreement at the
+copies' edges. ``check-scan``, ``check-xprop`` and ``check-slvt`` pass on it. Its whole sign-off
+(``signoff run signoff/nylon_dwc.toml -D variant=eco3 -j 8 --out build/signoff-eco3/nylon_dwc`` at
+fac2acf, 05:16 to 05:47, beside the top's release run)::
+
+    SIGNOFF PASS nylon_dwc: 31 passed; not applicable: frozen, antenna, faults
+
+Setup +3.8 ps (SS), TT +120.0 ps, FF +175.6 ps; hold +8.1 ps (FF); shift setup +363.7 ps; clock
+slew 46.8 ps; port skew 30.4 ps at FF; IR 1.09% VDD, 1.11% VSS; 167.77 mW; cell area 2,992.3 um2;
+wire length 365,435 um; the record passes.
+
+This layout is not what the committed flow builds: the flow runs two rounds from ``base``, and a
+clean run at bf42b49 or later would build both with the fixed script.

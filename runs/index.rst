@@ -415,3 +415,12 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - 0
      - 2,992 um2
+   * - nylon_dwc, third ECO round by hand with the ECO script of bf42b49 (``clean_signoff_2``)
+     - c44ba4c
+     - GDS, SIGNOFF PASS; flat -11.6 ps into ``u_part2``, -5.1 ps from it
+     - +3.8 ps (sign-off)
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 2,992 um2

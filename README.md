@@ -9,30 +9,32 @@ one hardened partition, `dwc_part`, with 24 SRAM macros in all.
 
 ![nylon_dwc routed](runs/nylon_dwc_route.png)
 
-The picture is the top of the second clean sign-off run (variant `eco` after the second round of
-its closing ECO, commit 4c40eb9 on the layouts of 87a080e): the four partition copies (grey), the
+The picture is the signed-off top (variant `eco3`: the third closing ECO round, run by hand with
+the ECO script of bf42b49 on the second clean run's layout): the four partition copies (grey), the
 top's SRAM macros (orange), its cells (blue) and its M7 signal links (red), drawn by
 `scripts/layout_picture.py`.
 
 ## Targets and results
 
 The figures come from the second clean sign-off run (`runs/clean_signoff_2.rst`): `make -j 2
-signoff` of commit 87a080e from an empty build folder, then the top's second ECO round of commit
-4c40eb9, its sign-off and the own checks, run by hand in the same folder after make stopped at the
-top's first sign-off. `signoff` is the project's sign-off command.
+signoff` of commit 87a080e from an empty build folder, which stopped at the top's sign-off; then,
+by hand in the same folder, the top's second ECO round of 4c40eb9 (setup still -18.4 ps) and a
+third round with the corrected ECO script of bf42b49 (variant `eco3`), whose sign-off at fac2acf
+passed. The top's figures are from `eco3`, which the committed two-round flow has not yet built
+from an empty folder. `signoff` is the project's sign-off command.
 
 | Target (SS 0.63 V 100 C, hold also at FF) | Limit | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | `signoff run signoff/dwc_part.toml` |
 | Partition setup, hold | 841.75 ps, 25 ps / 8 ps uncertainty, 5% OCV | +15.5 ps, +10.3 ps (FF) | partition sign-off |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: setup and the record fail, 29 checks pass | `signoff run signoff/nylon_dwc.toml` |
-| Top setup, func | 841.75 ps | **-18.4 ps** at SS on 78 endpoints in `u_parser` (TT +104.3, FF +166.2) | top sign-off |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (31 checks) on `eco3`; SIGNOFF FAIL on the second round (setup -18.4 ps) | `signoff run signoff/nylon_dwc.toml -D variant=eco3` |
+| Top setup, func | 841.75 ps | +3.8 ps (TT +120.0, FF +175.6) | top sign-off |
 | Top hold, func and shift | 8 ps uncertainty | +8.1 ps (FF) | top sign-off |
 | Shift mode (100 MHz), top setup | met | +363.7 ps | top sign-off |
 | Clock slew at flops, port skew | 60 ps (TT); 42.1 ps | 46.8 ps; port skew 30.2 ps (FF) | sign-off clocks |
 | Static IR of the top level, workload power | 1.2% per rail | 1.09% VDD, 1.11% VSS | top sign-off |
 | Static IR, 1.25 x peak power, levels summed | 3% per rail | 1.36% VDD, 1.38% VSS in the top logic; per copy at most 1.33% | `make check-ir` |
-| Flat timing, both levels | met in both modes at SS and FF | **missed** in func at SS: -18.4 ps in the top (the sign-off miss), -11.5 ps into `u_part2`; shift and FF pass; inside copies +15.5 and +10.3 ps | `make check-flat` |
+| Flat timing, both levels | met in both modes at SS and FF | **missed** in func at SS on `eco3`: -11.6 ps on 3 endpoints into `u_part2`, -5.1 ps on 4 from it; top +3.8 ps; shift and FF pass; inside copies +15.5 and +10.3 ps | `make check-flat` |
 | Sparse throughput | at least 0.98 pixel per cycle | 0.9965 | bench `+test=sparse` |
 | Dense throughput (peak workload) | at most 3.06 cycles per pixel | 2.6685 | bench `+test=workload` |
 | Peak workload length | under 50,000 cycles | 37,426 | bench `+test=workload` |
@@ -47,9 +49,10 @@ top's first sign-off. `signoff` is the project's sign-off command.
 
 ## Status
 
-**Not signed off, not released.** The partition is signed off from an empty build folder. The top
-misses setup by 18.4 ps after two closing ECO rounds, and flat timing misses one path into a copy.
-Each stands in `signoff/pending` with its figure.
+**Both levels give SIGNOFF PASS, but not from one clean run, and not released.** The partition
+is signed off from an empty build folder. The top is signed off on a third ECO round run by hand
+with the corrected ECO script; the committed flow has not yet built that from an empty folder.
+Flat timing misses paths at the edge of `u_part2`. The open items stand in `signoff/pending`.
 
 Closed:
 
@@ -72,11 +75,14 @@ Closed:
 
 Open:
 
-* Top setup: -18.4 ps at SS on 78 endpoints from `u_parser.head_dest` to `spare_tok_data`. The
-  first ECO round's hold buffers made the router lay a 105-load net anew, 38 ps slower on one
-  branch (-47.0 ps at sign-off). The second round read +6.3 ps after its repair, but the resizer
-  times the nets it changes without wires (EST-0027), so it reads them optimistically.
-* Flat timing: -11.5 ps into `u_part2` where the top's own timing reads +12.7 ps. The partition's
+* The top's signed-off layout (`eco3`) is not a product of the committed flow run whole. In the
+  clean run the first ECO round's hold buffers made the router lay a 105-load net anew (-47.0 ps),
+  and the second round's pin swaps dropped sign-off's parasitics from the nets they touched, so it
+  read +6.3 ps where sign-off read -18.4 ps. The ECO script of bf42b49 keeps estimates on changed
+  nets and swaps no pins; its round read +6.0 ps where sign-off read +3.8 ps. A clean run at this
+  commit is the next step.
+* Flat timing: -11.6 ps into `u_part2` where the top's own timing reads +12.7 ps, and -5.1 ps on
+  four paths from it. The partition's
   models have scalar setup and hold arcs at an ideal input transition, and flat timing reads up to
   39 ps worse setup at the copies' edges (the likely cause, reasoned, not measured pin by pin).
 * `make check-views` (SS): the top's slow model differs by up to 10.7 ps on `ahb_hwdata` from the
