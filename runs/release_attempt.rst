@@ -35,9 +35,27 @@ judged, since their checks already fail without the fault:
   ``needs``; the same check passed on the build folder itself. The cause was not found in this
   session.
 
-``signoff run signoff/nylon_dwc.toml --release -j 12 --out build/release/nylon_dwc`` started at
-05:05 on the second round's layout; its verdict is below.
+``signoff run signoff/nylon_dwc.toml --release -j 12 --out build/release/nylon_dwc`` (05:05,
+47 minutes, on the second round's layout, beside the third round and its sign-off)::
+
+    SIGNOFF FAIL nylon_dwc (not signed off): 28 passed; failed: slack, levels, faults, record; not applicable: frozen, antenna
+
+Slack and record fail on the second round's setup (-18.4 ps), and levels on the partition's
+release report. Of the faults, ``scan_link_cut``, ``reset_input_open`` and ``slvt_swapped``
+failed their checks as planted; four could not be judged, since their checks fail without the
+fault in the release's copy:
+
+* ``flat_parasitics_scaled``: flat timing fails on the layouts themselves.
+* ``model_output_fast``: ``make check-views`` fails at SS on the layouts themselves (10.4 ps).
+* ``copy_drop_over_limit`` and ``bump_map_thinned``: ``make check-ir`` and ``make check-power``
+  could not read ``build/signoff/nylon_dwc/power/instances.tsv`` in the copy. The first names no
+  ``needs``, the second names other files; the copy leaves out built files over 1 MB unless a
+  fault needs them, so both faults need that file (and ``partition_drop_raised`` lists it but
+  still missed it, as above).
 
 The release runs read the clone's checkout, which was brought to later commits during them (the
 pending list of fac2acf, with the top's setup rows removed, for the top's run). No release passed,
 so no tag was made.
+
+After this run, both levels' ``power/instances.tsv`` were added to the ``needs`` of the three
+IR and power faults. That the copy then holds them has not been seen in a release run.

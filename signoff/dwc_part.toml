@@ -111,7 +111,7 @@ name = "partition_drop_raised"
 build = "python3 tests/faults/partition_drop_raised.py"
 command = "make check-ir"
 says = "IR FAIL: VDD u_part0"
-needs = ["build/signoff/nylon_dwc/ir/VDD.voltage.csv", "build/signoff/nylon_dwc/ir/VSS.voltage.csv", "build/signoff/nylon_dwc/power/instances.tsv"]
+needs = ["build/signoff/nylon_dwc/ir/VDD.voltage.csv", "build/signoff/nylon_dwc/ir/VSS.voltage.csv", "build/signoff/nylon_dwc/power/instances.tsv", "build/signoff/dwc_part/power/instances.tsv"]
 release = true
 
 [[fault]]

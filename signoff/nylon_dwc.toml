@@ -153,6 +153,8 @@ name = "copy_drop_over_limit"
 build = "cp -r tests/cases/ir_copy_over_limit/nylon_dwc/. build/signoff/nylon_dwc/"
 command = "make check-ir"
 says = "IR FAIL: VDD u_part2"
+# the release's copy leaves out built files over 1 MB, and the check reads the power reports
+needs = ["build/signoff/nylon_dwc/power/instances.tsv", "build/signoff/dwc_part/power/instances.tsv"]
 release = true
 
 [[fault]]
@@ -160,7 +162,7 @@ name = "bump_map_thinned"
 build = "python3 tests/faults/bump_map_thinned.py"
 command = "make check-power"
 says = "times the power of test=sparse, at or over 3%"
-needs = ["build/dwc_part/results/asap7/dwc_part/eco/6_final.odb", "build/dwc_part/results/asap7/dwc_part/base/1_2_yosys.v"]
+needs = ["build/dwc_part/results/asap7/dwc_part/eco/6_final.odb", "build/dwc_part/results/asap7/dwc_part/base/1_2_yosys.v", "build/signoff/nylon_dwc/power/instances.tsv", "build/signoff/dwc_part/power/instances.tsv"]
 release = true
 
 [[fault]]
