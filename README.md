@@ -93,7 +93,10 @@ Open:
   sessions, cause unknown.
 * The top's timing models carry no OCV derate, and each output has one clock-to-output arc from
   its longest path, so hold at the block's outputs is optimistic in them (`doc/integration.rst`).
-* Release 1.0 and its tag are not made (`runs/release_attempt.rst`).
+* Release 1.0 and its tag are not made. A release run on the second round's layouts
+  (`runs/release_attempt.rst`) showed nine planted faults failing their checks; six more could not
+  be judged, four because the check fails on the layouts themselves (flat timing, check-views) and
+  two on power reports that the release's copy left out.
 
 ## Using the repository
 
