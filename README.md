@@ -95,8 +95,8 @@ Open:
   its longest path, so hold at the block's outputs is optimistic in them (`doc/integration.rst`).
 * Release 1.0 and its tag are not made. A release run on the second round's layouts
   (`runs/release_attempt.rst`) showed nine planted faults failing their checks; six more could not
-  be judged, four because the check fails on the layouts themselves (flat timing, check-views) and
-  two on power reports that the release's copy left out.
+  be judged, three because the check fails on the layouts themselves (flat timing, check-views) and
+  three on power reports that the release's copy left out.
 
 ## Using the repository
 
