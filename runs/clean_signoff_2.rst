@@ -257,6 +257,10 @@ fac2acf, 05:16 to 05:47, beside the top's release run)::
 
     SIGNOFF PASS nylon_dwc: 31 passed; not applicable: frozen, antenna, faults
 
+``check-ir`` (top logic and every copy under 3% at 1.25 times the workload's power) and
+``check-latency`` (11 cycles) pass on it too. ``check-power`` passed, but its sparse runs read
+the configuration's default variant, so their layout was the second round's, not ``eco3``.
+
 Setup +3.8 ps (SS), TT +120.0 ps, FF +175.6 ps; hold +8.1 ps (FF); shift setup +363.7 ps; clock
 slew 46.8 ps; port skew 30.4 ps at FF; IR 1.09% VDD, 1.11% VSS; 167.77 mW; cell area 2,992.3 um2;
 wire length 365,435 um; the record passes.
