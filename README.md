@@ -72,6 +72,8 @@ Closed:
   levels per copy, worst latency and the sparse run's power pass.
 * A release fault with a bad input for every own check (`doc/verification.rst`).
 * CI (`make ci`) runs the function checks beside the partition's placement and its early checks.
+  It passed in a fresh clone with an empty HOME at commit 8f7148e in 928 seconds, with only a
+  two-thread power run beside it for its first minutes.
 
 Open:
 
