@@ -41,10 +41,12 @@ ci-early: dwc_part-place
 	  -D part=build/dwc_part/results/asap7/dwc_part/base
 
 # Partition abstract and timing views, each corner in a session of its own, since with several
-# corners loaded the fast view gets the slow clock-to-output. write_timing_model leaves the SDC's
-# OCV derates out of the model, so scripts/model_derate.tcl then adds the derates' share of the
-# copy's own data and clock paths to each input's setup and hold arcs (flat timing read paths into
-# a copy up to 27.6 ps worse than the top's own timing without it).
+# corners loaded the fast view gets the slow clock-to-output. write_timing_model times the copy
+# with ideal ports: no OCV derates, and every input and the clock at a transition of 0, where the
+# top drives them at 20 to 350 ps. scripts/model_arcs.tcl then makes each setup and hold arc a
+# table over the clock's and the input's transition, derates in, and each clock-to-output arc a
+# table over the clock's transition and the load (flat timing read paths into a copy up to 39 ps
+# worse than the top's own timing on the scalar models; on the tables, within 1.3 ps).
 DWC_PART_VIEW_STAGE ?= 6_final
 
 # The views read the committed SDC again with DWC_PART_TIMING_MODEL set, which drops the port
@@ -66,10 +68,12 @@ dwc_part-views:
 	for view in SS:slow FF:fast TT:typical; do \
 	  MODEL_CORNER=$${view%%:*} MODEL_LIB=$(DWC_PART_RESULTS)/dwc_part_$${view#*:}.lib MODEL_SPEF=$$spef \
 	  MODEL_ODB=$(DWC_PART_RESULTS)/$(DWC_PART_VIEW_STEM).odb MODEL_SDC=$(DWC_PART_ROOT)/constraints/dwc_part.sdc \
-	    taskset -c $(DWC_PART_CPUS) openroad -no_init -no_splash -threads 1 -exit $(DWC_PART_ROOT)/scripts/model_derate.tcl \
-	    > $(DWC_PART_RESULTS)/model_derate_$${view%%:*}.log 2>&1; \
-	  grep '^MODEL DERATE' $(DWC_PART_RESULTS)/model_derate_$${view%%:*}.log; \
-	  grep -q '^MODEL DERATE:' $(DWC_PART_RESULTS)/model_derate_$${view%%:*}.log || exit 1; \
+	  MODEL_SDC_ENV=DWC_PART_TIMING_MODEL MODEL_DERATE=1 \
+	  MODEL_LIBRARIES='$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib' \
+	    taskset -c $(DWC_PART_CPUS) openroad -no_init -no_splash -threads 1 -exit $(DWC_PART_ROOT)/scripts/model_arcs.tcl \
+	    > $(DWC_PART_RESULTS)/model_arcs_$${view%%:*}.log 2>&1; \
+	  grep '^MODEL ARCS' $(DWC_PART_RESULTS)/model_arcs_$${view%%:*}.log; \
+	  grep -q '^MODEL ARCS:' $(DWC_PART_RESULTS)/model_arcs_$${view%%:*}.log || exit 1; \
 	done
 
 # Sign-off of both levels, from a clean checkout to GDS
@@ -129,7 +133,9 @@ dwc_part-eco-round:
 # Closing ECO on the routed top, in the variant eco, from sign-off's parasitics of the routed
 # layout. Hold is repaired to 8 ps: with both corners loaded, the ECO read shift hold at the scan
 # inputs 3 ps better than sign-off, which loads one (+7.9 against +4.9 ps in the clean run of
-# e8ba6ef).
+# e8ba6ef). Setup is repaired to 10 ps: on a path out of a copy, the top's timing on the models
+# reads up to 6 ps better than flat timing, since the model drives the top's wire as a lumped load
+# (runs/model_arcs.rst).
 NYLON_DWC_BASE = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/base
 NYLON_DWC_FINAL = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco
 
@@ -148,7 +154,7 @@ NYLON_DWC_ECO_RUN = $(NYLON_DWC_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.t
 	ECO_SPEF=$(abspath $(NYLON_DWC_ECO_OUT)/parasitics) \
 	ECO_ROUTE_LAYERS_TCL=$(abspath flow/nylon_dwc/fastroute.tcl) \
 	ECO_PRE_PLACE_TCL=$(abspath flow/nylon_dwc/pre_detail_place.tcl) ECO_PADDING_SITES=0 \
-	ECO_PRE_DETAIL_ROUTE_TCL=$(abspath flow/nylon_dwc/pre_detail_route.tcl) ECO_HOLD_MARGIN=8
+	ECO_PRE_DETAIL_ROUTE_TCL=$(abspath flow/nylon_dwc/pre_detail_route.tcl) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8
 
 NYLON_DWC_ECO_OUT ?= build/nylon_dwc/$(NYLON_DWC_VARIANT)_signoff
 

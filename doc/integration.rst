@@ -57,12 +57,14 @@ the port drivers, because ``write_timing_model`` would count them into every arc
 carry no OCV derate, since ``write_timing_model`` leaves the SDC's derates out, so the chip applies
 its own. Its derate then reaches the models' clock-to-output arcs, which are cell delays, but not
 their setup and hold arcs: a check at an input of ``nylon_dwc`` holds the block's own data path and
-clock insertion without derate. The partition's models, which the top's own closure reads, have
-that share added by ``scripts/model_derate.tcl``: it times each input of the layout as the model
-does, with the SDC's derates and without them, and adds the difference of the pin's worst setup
-and hold slack to its arcs, per data edge. Without it, flat timing read paths from the top into a
-copy up to 27.6 ps of setup and 8.5 ps of hold worse than the top's own timing did (clean run of
-e8ba6ef). Each output has one clock-to-output arc, from its longest path. Hold at the block's
+clock insertion without derate. The partition's models, which the top's own closure reads, are
+remade by ``scripts/model_arcs.tcl``: it times each input of the layout as the model does, with the
+SDC's derates, at clock transitions of 10 to 80 ps and input transitions of 10 to 320 ps, and writes
+each setup and hold arc as a table over the two transitions and each clock-to-output arc as a table
+over the clock's transition and the load. On the eco3 top, the top's own timing on these models and
+flat timing agreed within 1.3 ps on paths into a copy; paths out of a copy read up to 6 ps better on
+the models where a copy drives a long link, since the model drives it as a lumped load
+(``runs/model_arcs.rst``). Each output has one clock-to-output arc, from its longest path. Hold at the block's
 outputs must therefore be checked against the shortest paths, which only the routed top gives.
 
 ``make check-views`` reads each model back into OpenSTA as a black box in a wrapper with the

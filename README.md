@@ -66,8 +66,10 @@ Closed:
 * Partition: SIGNOFF PASS from an empty build folder, with 10 ps of setup and hold margin, which
   flat timing keeps inside every copy (+15.5 ps setup, +10.3 ps hold).
 * The partition's timing models carry the OCV derate of its own paths, which `write_timing_model`
-  leaves out (`runs/model_derate.rst`). The top built on them repaired the shift hold into
-  `u_part1` that flat timing had found (+16.6 ps, -3.6 ps before).
+  leaves out, and hold each setup and hold arc as a table over the clock's and the input's
+  transition (`runs/model_arcs.rst`). On the eco3 top, flat timing and the top's own timing on
+  them agreed within 1.3 ps on paths into a copy; the derate alone repaired the shift hold into
+  `u_part1` (+16.6 ps, -3.6 ps before).
 * Own checks on the run's layouts: scan shift, four-state reset, SLVT share, IR through both
   levels per copy, worst latency and the sparse run's power pass.
 * A release fault with a bad input for every own check (`doc/verification.rst`).
