@@ -49,6 +49,8 @@ from an empty folder. `signoff` is the project's sign-off command.
 
 ## Status
 
+**Third clean run (`runs/clean_signoff_3.rst`, commit 939a4fb):** one `make -j 2 signoff` from an empty folder gave SIGNOFF PASS at both levels and every own check passed, flat timing included. Release failed: check-views at SS (12.2 ps over 10 ps tolerance) and fault copies that lack files listed under needs. The table below is from the earlier run until updated.
+
 **Both levels give SIGNOFF PASS, but not from one clean run, and not released.** The partition
 is signed off from an empty build folder. The top is signed off on a third ECO round run by hand
 with the corrected ECO script; the committed flow has not yet built that from an empty folder.
