@@ -92,8 +92,18 @@ dwc_part-closed: dwc_part-final
 	$(MAKE) dwc_part-eco
 	$(MAKE) DWC_PART_VARIANT=eco dwc_part-views
 
+# A level that passes keeps what the own checks and the views read from its sign-off run in
+# build/signed/NAME: every signoff run empties its folder, and the release's fault copies leave
+# out the large files under build/signoff even where a fault lists them under needs.
+SIGNED_PARTS = report.json layout parasitics timing power ir
+define keep_signed
+	rm -rf build/signed/$(1) && mkdir -p build/signed/$(1)
+	cd build/signoff/$(1) && cp -a $(SIGNED_PARTS) $(CURDIR)/build/signed/$(1)/
+endef
+
 signoff-dwc_part: dwc_part-closed
 	taskset -c $(DWC_PART_SIGNOFF_CPUS) signoff run signoff/dwc_part.toml -j $(DWC_PART_SIGNOFF_JOBS)
+	$(call keep_signed,dwc_part)
 
 # The top's layout on the partition's final views: the flow to GDS, its bump map, then one
 # closing ECO stage. The top's level check reads the partition's sign-off report.
@@ -104,6 +114,7 @@ nylon_dwc-closed: dwc_part-closed
 
 signoff-nylon_dwc: nylon_dwc-closed signoff-dwc_part
 	signoff run signoff/nylon_dwc.toml -j $(NYLON_DWC_SIGNOFF_JOBS)
+	$(call keep_signed,nylon_dwc)
 
 own-checks: check-scan check-xprop check-flat check-slvt check-ir check-latency check-power
 
@@ -240,8 +251,8 @@ views-only: nylon_dwc-views
 	  | tee $(VIEWS)/reports/power_sparse.txt; test $${PIPESTATUS[0]} -eq 0
 
 # Release: the views and their check, then the release bars at both levels. The release runs
-# write under build/release, since each fault's clean run reads the sign-off reports that
-# make signoff left in build/signoff.
+# write under build/release, so that build/signoff stays as make signoff left it; each fault's
+# clean run reads the sign-off files that make signoff kept in build/signed.
 release: views
 	$(MAKE) check-views
 	signoff run signoff/dwc_part.toml --release -j $(SIGNOFF_CORES) --out build/release/dwc_part

@@ -148,7 +148,8 @@ IR drop at the peak workload
 A cell in a partition copy sees the top's drop at the copy's supply pins plus the copy's own drop.
 ``make check-ir`` (``scripts/ir_total.py``) takes both from the sign-off runs of the peak workload.
 The top's drop at a copy is the solver's voltage at the copy's supply terminal in
-``build/signoff/nylon_dwc/ir/NET.voltage.csv``, which joins every pin shape of the copy. The
+``build/signed/nylon_dwc/ir/NET.voltage.csv`` (the top's sign-off files as ``make signoff`` keeps
+them), which joins every pin shape of the copy. The
 copy's own drop is the partition run's worst drop, scaled to the power that the top's power check
 gives each copy. Every figure is taken at 1.25 times, and must stay under 3%. A missing report,
 rail, copy or figure fails the check, and ``make check-ir-fails`` shows it failing on a case in

@@ -661,8 +661,14 @@ failed only at ``check_setup``, in the flow's mode. The pattern now takes both f
 func run on the misnamed SDC gives ``FAIL constraints: 1 names match nothing``.
 
 The faults of ``check-flat``, ``check-ir``, ``check-power`` and ``check-views`` read sign-off's
-outputs of both levels under ``build/signoff/``, and the view fault also reads the top's models
-under ``build/views/``. These commands pass clean only if those files exist when the release run
-plants the faults. A run empties its own output folder when it starts, and ``make views`` writes
-the models only after the top's sign-off. So ``make release`` runs after ``make views`` and writes
-its reports under ``build/release/``, which leaves ``build/signoff/`` as ``make signoff`` left it.
+outputs of both levels, and the view fault also reads the top's models under ``build/views/``.
+These commands pass clean only if those files exist when the release run plants the faults. A run
+empties its own output folder when it starts, and ``make views`` writes the models only after the
+top's sign-off. So ``make release`` runs after ``make views`` and writes its reports under
+``build/release/``. In the release runs of 939a4fb the fault copies lacked the files over 1 MB
+under ``build/signoff/`` (netlists, parasitics, the power report) although each fault listed them
+under ``needs``, while files listed there from the flows' folders were copied; a release run of
+the same build with signoff 1.6d left them out again. So ``make signoff`` now keeps, once a level
+passes, the parts of its run that the own checks and the views read (``report.json``, ``layout``,
+``parasitics``, ``timing``, ``power``, ``ir``) in ``build/signed/NAME``, and the checks, the views and
+the faults' ``needs`` read them there.

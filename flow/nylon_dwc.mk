@@ -40,6 +40,7 @@ NYLON_DWC_INPUTS = \
 	3_3_place_gp.odb:flow/nylon_dwc/scan_stitch.tcl \
 	3_3_place_gp.odb:flow/nylon_dwc/drop_buffers.tcl \
 	3_3_place_gp.odb:flow/nylon_dwc/channel_cells.tcl \
+	3_3_place_gp.odb:flow/nylon_dwc/port_buffers.tcl \
 	3_3_place_gp.odb:flow/nylon_dwc/leg_buffers.tcl \
 	3_5_place_dp.odb:flow/nylon_dwc/pre_detail_place.tcl \
 	3_5_place_dp.odb:flow/common/post_place.tcl \

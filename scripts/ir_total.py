@@ -129,8 +129,8 @@ def pin_drops(folder, net, names, volts, powered):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("partition", help="the partition's build/signoff/NAME/report.json")
-    parser.add_argument("top", help="the top's build/signoff/NAME/report.json, beside its ir/ and power/ folders")
+    parser.add_argument("partition", help="the partition's build/signed/NAME/report.json")
+    parser.add_argument("top", help="the top's build/signed/NAME/report.json, beside its ir/ and power/ folders")
     parser.add_argument("--run", default="workload", help="part of the name of the run that must give the power")
     parser.add_argument("--block", default="dwc_part")
     arguments = parser.parse_args()

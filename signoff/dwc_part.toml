@@ -92,10 +92,10 @@ release = true
 
 [[fault]]
 name = "flat_parasitics_scaled"
-build = "sh tests/faults/spef_cap_unit.sh build/signoff/dwc_part/parasitics/SS.spef"
+build = "sh tests/faults/spef_cap_unit.sh build/signed/dwc_part/parasitics/SS.spef"
 command = "make check-flat FLAT_MODES=func FLAT_CORNERS=SS"
 says = "FLAT FAIL: mode func, corner SS"
-needs = ["build/signoff/dwc_part/layout/final.v", "build/signoff/dwc_part/parasitics/SS.spef", "build/signoff/nylon_dwc/layout/final.v", "build/signoff/nylon_dwc/parasitics/SS.spef"]
+needs = ["build/signed/dwc_part/layout/final.v", "build/signed/dwc_part/parasitics/SS.spef", "build/signed/nylon_dwc/layout/final.v", "build/signed/nylon_dwc/parasitics/SS.spef"]
 release = true
 
 [[fault]]
@@ -111,7 +111,7 @@ name = "partition_drop_raised"
 build = "python3 tests/faults/partition_drop_raised.py"
 command = "make check-ir"
 says = "IR FAIL: VDD u_part0"
-needs = ["build/signoff/nylon_dwc/ir/VDD.voltage.csv", "build/signoff/nylon_dwc/ir/VSS.voltage.csv", "build/signoff/nylon_dwc/power/instances.tsv", "build/signoff/dwc_part/power/instances.tsv"]
+needs = ["build/signed/nylon_dwc/ir/VDD.voltage.csv", "build/signed/nylon_dwc/ir/VSS.voltage.csv", "build/signed/nylon_dwc/power/instances.tsv", "build/signed/dwc_part/power/instances.tsv"]
 release = true
 
 [[fault]]

@@ -133,10 +133,10 @@ release = true
 
 [[fault]]
 name = "flat_parasitics_scaled"
-build = "sh tests/faults/spef_cap_unit.sh build/signoff/nylon_dwc/parasitics/SS.spef"
+build = "sh tests/faults/spef_cap_unit.sh build/signed/nylon_dwc/parasitics/SS.spef"
 command = "make check-flat FLAT_MODES=func FLAT_CORNERS=SS"
 says = "FLAT FAIL: mode func, corner SS"
-needs = ["build/signoff/dwc_part/layout/final.v", "build/signoff/dwc_part/parasitics/SS.spef", "build/signoff/nylon_dwc/layout/final.v", "build/signoff/nylon_dwc/parasitics/SS.spef"]
+needs = ["build/signed/dwc_part/layout/final.v", "build/signed/dwc_part/parasitics/SS.spef", "build/signed/nylon_dwc/layout/final.v", "build/signed/nylon_dwc/parasitics/SS.spef"]
 release = true
 
 [[fault]]
@@ -150,11 +150,11 @@ release = true
 # the committed bad case, in which the top's drop at u_part2's pins is too large
 [[fault]]
 name = "copy_drop_over_limit"
-build = "cp -r tests/cases/ir_copy_over_limit/nylon_dwc/. build/signoff/nylon_dwc/"
+build = "cp -r tests/cases/ir_copy_over_limit/nylon_dwc/. build/signed/nylon_dwc/"
 command = "make check-ir"
 says = "IR FAIL: VDD u_part2"
 # the release's copy leaves out built files over 1 MB, and the check reads the power reports
-needs = ["build/signoff/nylon_dwc/power/instances.tsv", "build/signoff/dwc_part/power/instances.tsv"]
+needs = ["build/signed/nylon_dwc/power/instances.tsv", "build/signed/dwc_part/power/instances.tsv"]
 release = true
 
 [[fault]]
@@ -162,7 +162,7 @@ name = "bump_map_thinned"
 build = "python3 tests/faults/bump_map_thinned.py"
 command = "make check-power"
 says = "times the power of test=sparse, at or over 3%"
-needs = ["build/dwc_part/results/asap7/dwc_part/eco/6_final.odb", "build/dwc_part/results/asap7/dwc_part/base/1_2_yosys.v", "build/signoff/nylon_dwc/power/instances.tsv", "build/signoff/dwc_part/power/instances.tsv"]
+needs = ["build/dwc_part/results/asap7/dwc_part/eco/6_final.odb", "build/dwc_part/results/asap7/dwc_part/base/1_2_yosys.v", "build/signed/nylon_dwc/power/instances.tsv", "build/signed/dwc_part/power/instances.tsv"]
 release = true
 
 [[fault]]
@@ -170,5 +170,5 @@ name = "model_output_fast"
 build = "python3 tests/faults/model_output_fast.py"
 command = "make check-views VIEWS_CHECK_CORNERS=SS:slow"
 says = "port checks differ by more than 10 ps, first m_axis_tvalid setup"
-needs = ["build/nylon_dwc/results/asap7/nylon_dwc/eco/6_final.odb", "build/signoff/nylon_dwc/parasitics/SS.spef"]
+needs = ["build/nylon_dwc/results/asap7/nylon_dwc/eco/6_final.odb", "build/signed/nylon_dwc/parasitics/SS.spef"]
 release = true

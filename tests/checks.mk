@@ -6,8 +6,9 @@ FLOW_HOME ?= /opt/orfs/flow
 
 PART_RESULTS ?= $(CHECKS_ROOT)/build/dwc_part/results/asap7/dwc_part/eco
 TOP_RESULTS ?= $(CHECKS_ROOT)/build/nylon_dwc/results/asap7/nylon_dwc/eco
-PART_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/dwc_part
-TOP_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/nylon_dwc
+# Each level's sign-off files as make signoff keeps them once the level passes
+PART_SIGNOFF ?= $(CHECKS_ROOT)/build/signed/dwc_part
+TOP_SIGNOFF ?= $(CHECKS_ROOT)/build/signed/nylon_dwc
 
 PART_FINAL ?= $(PART_RESULTS)/6_final.v
 TOP_FINAL ?= $(TOP_RESULTS)/6_final.v

@@ -6,7 +6,7 @@ import json
 import re
 from pathlib import Path
 
-path = Path("build/signoff/dwc_part/report.json")
+path = Path("build/signed/dwc_part/report.json")
 report = json.loads(path.read_text())
 raised = 0
 for item in report["checks"]["ir"]["items"]:
