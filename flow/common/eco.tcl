@@ -52,7 +52,21 @@ global_route -start_incremental
 # SPEF, and the resizer then times it without wires (EST-0027). Every net is first estimated from
 # its global route and the SPEF read again over it, so that untouched nets keep sign-off's
 # parasitics and changed or new nets get their global route's.
-estimate_parasitics -global_routing
+tee -variable estimate_log {estimate_parasitics -global_routing}
+# A second round reads global routes that the first round left in the database, and a cell that the
+# first round resized can keep its old route: in the clean run of 562f4d6 the top's second round
+# found no route to _18947_/C (EST-0026), and repair_design then stopped (RSZ-0074). Where a pin
+# has no global route, every net is estimated from placement instead, and sign-off's SPEF read over
+# it still gives the untouched nets their extracted parasitics.
+set unrouted {}
+foreach {line pin} [regexp -all -inline {EST-0026\] Missing route to pin (\S+) in net} $estimate_log] {
+  lappend unrouted $pin
+}
+if {[llength $unrouted]} {
+  set unrouted [lsort -unique $unrouted]
+  puts "ECO: [llength $unrouted] pins without a global route ([join $unrouted {, }]); nets are estimated from placement"
+  estimate_parasitics -placement
+}
 read_spef -corner slow $::env(ECO_SPEF)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF)/FF.spef
 repair_design -slew_margin 10
