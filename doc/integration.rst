@@ -14,6 +14,11 @@ view is checked to exist, so a view that cannot be built stops ``make``. ``make 
 writes the same views without running sign-off first, from the folders named by
 ``DWC_PART_FINAL``, ``NYLON_DWC_FINAL``, ``PART_SIGNOFF`` and ``TOP_SIGNOFF``.
 
+The views that the figures below describe were written by ``make views-only`` in the clean run of
+``runs/clean_signoff_4.rst``: ``make -j 2 signoff`` of commit 562f4d6 from an empty build folder,
+with the top's second ECO round and everything after it run at 98e62ea in the same folder, after
+both levels gave SIGNOFF PASS. The views are not committed; ``make views`` rebuilds them.
+
 .. list-table::
    :header-rows: 1
    :widths: 38 62
@@ -72,12 +77,12 @@ top's ports. The wrapper gets the SDC's clocks, drivers, loads and port delays, 
 moved by the clock arrival at its reference register. The routed top is timed in OpenROAD with
 sign-off's parasitics and the same constraints, also without derates, and the worst slack of every
 constrained port is compared at SS and FF. Input setup and hold and output setup must agree
-within 10 ps, which covers the input slew that the model's scalar constraints do not see. Output
+within 10 ps. Output
 hold is printed only. ``make check-views-drivers`` writes a slow model with the port drivers in
 and passes only if ``check-views`` rejects it.
 
-On the signed-off layouts of commit f33ee0c (partition ``eco2``, top ``eco5``, built before the
-flow's structure changed) the check gave:
+On the signed-off layouts of the clean run (``runs/clean_signoff_4.rst``, commit 562f4d6 with the
+top's second ECO round at 98e62ea) the check gave:
 
 .. list-table::
    :header-rows: 1
@@ -91,56 +96,57 @@ flow's structure changed) the check gave:
      - Ports
    * - SS
      - input setup
-     - 89.4
-     - 89.4
-     - 9.8
+     - 103.5
+     - 103.1
+     - 2.9
      - 203
    * - SS
      - input hold
-     - 62.9
-     - 61.4
-     - -9.1
+     - 80.2
+     - 78.5
+     - -2.2
      - 203
    * - SS
      - output setup
-     - 199.3
-     - 203.2
-     - 4.9
+     - 270.0
+     - 273.9
+     - 4.2
      - 164
    * - SS
      - output hold
-     - 80.9
-     - 104.1
-     - 220.2 (not judged)
+     - 81.1
+     - 101.6
+     - 210.6 (not judged)
      - 164
    * - FF
      - input setup
-     - 204.2
-     - 204.4
-     - 3.6
+     - 231.2
+     - 231.2
+     - 2.6
      - 203
    * - FF
      - input hold
-     - 28.5
-     - 26.1
-     - -3.9
+     - 37.5
+     - 35.5
+     - -2.2
      - 203
    * - FF
      - output setup
-     - 318.4
-     - 320.2
-     - 2.5
+     - 342.9
+     - 344.7
+     - 2.0
      - 164
    * - FF
      - output hold
-     - 32.8
-     - 44.4
-     - 112.4 (not judged)
+     - 32.3
+     - 42.6
+     - 114.1 (not judged)
      - 164
 
-The largest input differences are on ``ahb_hwdata``, whose nets are long. The largest output hold
-difference is on ``ahb_hrdata[2]``, whose read data mux has paths of very different length. The
-slow model written with the drivers in differed by up to 47 ps on ``ahb_hwdata`` and failed.
+The largest input differences fell from 12.2 ps to 2.9 ps at SS once each port's buffer stood at
+its pin (``runs/port_buffers.rst``). The largest output hold difference is on ``ahb_hrdata[2]``,
+whose read data mux has paths of very different length. The slow model written with the drivers
+in differed by up to 47 ps on ``ahb_hwdata`` on the layouts of f33ee0c and failed.
 
 IR drop at the peak workload
 ----------------------------
@@ -155,8 +161,8 @@ gives each copy. Every figure is taken at 1.25 times, and must stay under 3%. A 
 rail, copy or figure fails the check, and ``make check-ir-fails`` shows it failing on a case in
 ``tests/cases/ir_copy_over_limit`` with one copy over the limit.
 
-On the layouts of the clean sign-off run of commit e8ba6ef, with the runs ``test=workload`` at
-both levels (167.71 mW in all, 33.64 mW for each copy) and a supply of 0.7 V, the figures in
+On the layouts of the clean run of ``runs/clean_signoff_4.rst``, with the runs ``test=workload`` at
+both levels (167.74 mW in all, 33.64 mW for each copy) and a supply of 0.7 V, the figures in
 percent of the supply were:
 
 .. list-table::
@@ -171,10 +177,10 @@ percent of the supply were:
      - At 1.25 times (%)
    * - VDD
      - top logic
-     - 1.077
+     - 0.964
      -
-     - 1.077
-     - 1.347
+     - 0.964
+     - 1.204
    * - VDD
      - ``u_part0``
      - 0.801
@@ -201,10 +207,10 @@ percent of the supply were:
      - 1.329
    * - VSS
      - top logic
-     - 1.021
+     - 1.133
      -
-     - 1.021
-     - 1.277
+     - 1.133
+     - 1.416
    * - VSS
      - ``u_part0``
      - 0.675
@@ -233,6 +239,37 @@ percent of the supply were:
 The drop maps show each supply terminal's drop, so a copy appears as one point at its centre. The
 power of the memories is an estimate, because the kit's macros state only a flat energy per edge.
 
+Outline and pins
+----------------
+
+The outline is 353.54 by 333.72 um (``nylon_dwc.lef``). The four partition copies fill its
+north-east in a 2x2 array with channels of at most 8 um, and the top's own logic and its SRAMs lie
+in an L along the west and south edges. Signal pins are on M4 (west edge) and M5 (south edge);
+the north and east edges have none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Pins
+   * - West, south half
+     - ``s_axis_*``, beside the parser and the coefficient stores
+   * - West, north half
+     - ``m_axis_*``, beside the encoder
+   * - South, west of the array
+     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``, scan chains 16 to 18
+   * - South, under the west column of the array
+     - ``ahb_*``, ``irq``, ``clk_ahb``, ``rst_ahb_n``, scan chain 19 and the west copies' chains
+       (0 to 3, 8 to 11)
+   * - South, under the east column
+     - the east copies' chains (4 to 7, 12 to 15)
+
+Each signal port drives or is driven by one buffer placed at its pin, so its pin capacitance is
+that buffer's own and the timing models hold the port's whole path. The scan ports, which scan
+stitching adds after port buffering, and ``clk_ahb``, whose first cell is the clock tree's root,
+are the exceptions (see "Known weaknesses").
+
 Clocks and resets
 -----------------
 
@@ -240,6 +277,29 @@ Clocks and resets
 run while their reset is asserted. The resets are asynchronous inputs, released through
 synchronizers inside the block, and can be asserted independently (``interface.rst``, "Reset of
 one domain"). The block has no clock output and no generated clock.
+
+Each clock enters at its pin on the south edge and drives one tree inside the block. The mean
+clock arrival at the port registers, from the pin, in the sign-off run of 98e62ea (``runs/clean_signoff_4.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS (ns)
+     - TT (ns)
+     - FF (ns)
+   * - ``clk_core``
+     - 0.471
+     - 0.364
+     - 0.304
+   * - ``clk_ahb``
+     - 0.113
+     - 0.087
+     - 0.072
+
+The port budgets count from these arrivals (``constraints/nylon_dwc.sdc``), and the timing models
+hold them in their arcs, so the chip's clock tree balances to the pin.
 
 Port timing
 -----------
@@ -265,3 +325,23 @@ The block has one supply, VDD and VSS, fed from a bump array at 50 um pitch over
 outline, with VDD and VSS alternating in a checkerboard. M8 and M9 carry power only. The static
 drop budget is 3% per rail at 1.25 times the peak workload's power, shared equally between the
 top and the partitions.
+
+Known weaknesses
+----------------
+
+- The SRAM macros have a typical view only. Their timing at SS and FF is that view under the
+  SDC's derate, and their power a flat energy per edge, so the memories' timing and every power
+  and IR figure are estimates.
+- The top's timing models carry no OCV derate on their setup and hold arcs, and each output has
+  one clock-to-output arc from its longest path: hold at the block's outputs reads up to
+  211 ps optimistic at SS in ``make check-views`` (``ahb_hrdata``, whose read data mux
+  has paths of very different length). Check output hold on the routed top's netlist and SPEF.
+- ASAP7 has one set of extraction rules, so each level's SS and FF parasitics are equal.
+- The scan ports have no buffer at the pin: ``scan_in[18]`` reaches its first cell over about
+  78 um and ``scan_out[18]`` is driven from about 230 um, so their pin capacitance includes that
+  wire. They are timed in shift mode at 100 MHz only.
+- Inside the top, the partition's timing models drive a copy's long output links as lumped loads,
+  and read up to 6 ps better than flat timing on paths out of a copy; the top's closing ECO
+  repairs setup to 10 ps for them (``runs/model_arcs.rst``), and flat timing of both levels
+  (``make check-flat``) is the reference.
+

@@ -424,3 +424,30 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - 0
      - 2,992 um2
+   * - nylon_dwc, third clean run, two ECO rounds (``clean_signoff_3``)
+     - c44ba4c
+     - GDS, SIGNOFF PASS; flat timing passes; check-views 12.2 ps at SS
+     - +17.2 ps (sign-off)
+     - 0
+     - +5.5 ps
+     - 0
+     - 0
+     - 2,971 um2
+   * - nylon_dwc, port buffers at their pins, probe from placement (``port_buffers``)
+     - c44ba4c
+     - GDS (base, no ECO); check-views 2.9 ps at SS
+     - -4.0 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - nylon_dwc, fourth clean run, second round at 98e62ea (``clean_signoff_4``)
+     - c44ba4c
+     - GDS, SIGNOFF PASS; flat timing passes; check-views 2.9 ps at SS
+     - +13.9 ps (sign-off)
+     - 0
+     - +7.7 ps
+     - 0
+     - 0
+     - 2,973 um2
