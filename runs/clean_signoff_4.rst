@@ -60,4 +60,21 @@ shift at SS and FF. Flat func SS: top +13.9 ps, inside the copies +15.5 ps, into
 ``make check-views``: VIEWS PASS at SS and FF, 734 port checks each; largest input difference
 2.9 ps at SS (12.2 ps in the run of 939a4fb, before the port buffers stood at their pins).
 
-Release runs: see the end of this record.
+Release runs, same clone and folder at 98e62ea (``signoff run --release``, reports under
+``build/release/``)::
+
+    SIGNOFF PASS dwc_part: 31 passed; not applicable: antenna, rebuilt, levels        19:02 to 19:27
+    SIGNOFF FAIL nylon_dwc (not signed off): 31 passed; failed: faults; not applicable: frozen, antenna
+                                                                                      19:27 to 20:12
+
+The partition's faults passed 8 of 8, those four included that could not run on 939a4fb, since
+the own checks and the faults' ``needs`` now name ``build/signed``. The top's passed 6 of 7:
+``copy_drop_over_limit`` could not run, because its ``needs`` listed the power reports but not the
+top's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, which its check reads (``IR FAIL: cannot
+read .../build/signed/nylon_dwc/ir/VDD.voltage.csv`` in the clean copy). Both files were added to
+its ``needs`` afterwards; by hand, ``scripts/ir_total.py`` on a copy of the run's ``build/signed``
+gave IR PASS, and with the fault's case copied over it ``IR FAIL: VDD u_part2 3.16% at 1.25 times
+the power of test=workload``. Record passed at both levels against the committed
+``runs/signoff.csv``; it was not recorded again. No tag: the run was not one commit.
+
+Not run: CI at these commits (CI passed at 939a4fb in 733 s).

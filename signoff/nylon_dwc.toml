@@ -153,8 +153,9 @@ name = "copy_drop_over_limit"
 build = "cp -r tests/cases/ir_copy_over_limit/nylon_dwc/. build/signed/nylon_dwc/"
 command = "make check-ir"
 says = "IR FAIL: VDD u_part2"
-# the release's copy leaves out built files over 1 MB, and the check reads the power reports
-needs = ["build/signed/nylon_dwc/power/instances.tsv", "build/signed/dwc_part/power/instances.tsv"]
+# the release's copy leaves out built files over 1 MB, and the check reads the power reports and
+# the top's voltage maps
+needs = ["build/signed/nylon_dwc/ir/VDD.voltage.csv", "build/signed/nylon_dwc/ir/VSS.voltage.csv", "build/signed/nylon_dwc/power/instances.tsv", "build/signed/dwc_part/power/instances.tsv"]
 release = true
 
 [[fault]]
