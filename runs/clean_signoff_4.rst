@@ -77,4 +77,4 @@ gave IR PASS, and with the fault's case copied over it ``IR FAIL: VDD u_part2 3.
 the power of test=workload``. Record passed at both levels against the committed
 ``runs/signoff.csv``; it was not recorded again. No tag: the run was not one commit.
 
-Not run: CI at these commits (CI passed at 939a4fb in 733 s).
+Not run: CI at these commits (CI passed at 61f7359 in 733 s).
