@@ -77,4 +77,13 @@ gave IR PASS, and with the fault's case copied over it ``IR FAIL: VDD u_part2 3.
 the power of test=workload``. Record passed at both levels against the committed
 ``runs/signoff.csv``; it was not recorded again. No tag: the run was not one commit.
 
+The top's release run was then repeated in the same clone and folder at 12e264c, whose only
+functional change is that ``needs`` (20:12 to 20:57, ``-j 14``)::
+
+    PASS  faults       7 of 7 items passed, 1457 s
+    SIGNOFF PASS nylon_dwc: 32 passed; not applicable: frozen, antenna
+
+So both levels pass their release bars on this build folder: the partition at 98e62ea, the top at
+12e264c. This is still not release 1.0, which needs one commit from an empty folder.
+
 Not run: CI at these commits (CI passed at 61f7359 in 733 s).

@@ -19,7 +19,8 @@ Every figure comes from the clean run of `runs/clean_signoff_4.rst`: `make -j 2 
 commit 562f4d6 in a fresh clone with `build/` linked to an empty folder. It stopped in the top's
 second ECO round (RSZ-0074); that round, the top's sign-off, the own checks, `make views-only`,
 `make check-views` and `signoff run --release` at both levels were then run in the same folder at
-98e62ea, whose only flow change is the ECO's fallback for that stop. `signoff` is the
+98e62ea, whose only flow change is the ECO's fallback for that stop (the top's release again at
+12e264c, which adds two files to one fault's `needs`). `signoff` is the
 project's sign-off command; only its SIGNOFF PASS signs a level off.
 
 | Target (SS 0.63 V 100 C, hold also at FF) | Limit | Measured | Source |
@@ -49,13 +50,13 @@ project's sign-off command; only its SIGNOFF PASS signs a level off.
 
 ## Status
 
-**Both levels give SIGNOFF PASS and every own check passes on one build folder, but the run was not
-one commit, so release 1.0 is not made.** The partition, the top's flow and its first ECO round
-come from 562f4d6; the top's second round stopped there (RSZ-0074) and was finished at 98e62ea. The
-release runs in the same folder gave SIGNOFF PASS for `dwc_part` and SIGNOFF FAIL for `nylon_dwc`
-on one planted fault that could not run (its `needs` lacked two files, added since). A clean run of
-98e62ea or later from an empty folder, then the release runs, is the next step; the tag `v1.0`
-waits for it.
+**Both levels give SIGNOFF PASS, every own check passes, and both pass their release bars on one
+build folder, but not at one commit, so release 1.0 is not made.** The partition, the top's flow
+and its first ECO round come from 562f4d6; the top's second round stopped there (RSZ-0074) and was
+finished at 98e62ea. The release runs in the same folder gave SIGNOFF PASS for `dwc_part` at
+98e62ea and, once one fault's `needs` listed the files its check reads, for `nylon_dwc` at 12e264c
+(32 checks, faults 7 of 7). A clean run of the final commit from an empty folder, then the release
+runs, is the next step; the tag `v1.0` waits for it.
 
 Closed:
 
@@ -90,8 +91,6 @@ Open:
   on setup and hold arcs and read output hold optimistic (211 ps at `ahb_hrdata[2]`); the SRAMs
   have typical views only, so their timing and all power and IR figures are estimates; the scan
   ports have no buffer at their pins.
-* The top's release fault `copy_drop_over_limit` could not run in the release (`signoff/pending`);
-  its `needs` now list the voltage maps that its check reads.
 
 ## Using the repository
 
