@@ -14,10 +14,10 @@ view is checked to exist, so a view that cannot be built stops ``make``. ``make 
 writes the same views without running sign-off first, from the folders named by
 ``DWC_PART_FINAL``, ``NYLON_DWC_FINAL``, ``PART_SIGNOFF`` and ``TOP_SIGNOFF``.
 
-The views that the figures below describe were written by ``make views-only`` in the clean run of
-``runs/clean_signoff_4.rst``: ``make -j 2 signoff`` of commit 562f4d6 from an empty build folder,
-with the top's second ECO round and everything after it run at 98e62ea in the same folder, after
-both levels gave SIGNOFF PASS. The views are not committed; ``make views`` rebuilds them.
+The views that the figures below describe are those of release 1.0 (``runs/release_1_0.rst``,
+tag ``v1.0``). They were written by ``make views-only`` after ``make -j 2 signoff`` of commit
+ba73f03 from an empty build folder had given SIGNOFF PASS at both levels, in the same folder and
+at the same commit. The views are not committed; ``make views`` rebuilds them.
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +81,7 @@ within 10 ps. Output
 hold is printed only. ``make check-views-drivers`` writes a slow model with the port drivers in
 and passes only if ``check-views`` rejects it.
 
-On the signed-off layouts of the clean run (``runs/clean_signoff_4.rst``, commit 562f4d6 with the
-top's second ECO round at 98e62ea) the check gave:
+On the signed-off layouts of release 1.0 (commit ba73f03) the check gave:
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +160,7 @@ gives each copy. Every figure is taken at 1.25 times, and must stay under 3%. A 
 rail, copy or figure fails the check, and ``make check-ir-fails`` shows it failing on a case in
 ``tests/cases/ir_copy_over_limit`` with one copy over the limit.
 
-On the layouts of the clean run of ``runs/clean_signoff_4.rst``, with the runs ``test=workload`` at
+On the layouts of release 1.0 (commit ba73f03), with the runs ``test=workload`` at
 both levels (167.74 mW in all, 33.64 mW for each copy) and a supply of 0.7 V, the figures in
 percent of the supply were:
 
@@ -279,7 +278,7 @@ synchronizers inside the block, and can be asserted independently (``interface.r
 one domain"). The block has no clock output and no generated clock.
 
 Each clock enters at its pin on the south edge and drives one tree inside the block. The mean
-clock arrival at the port registers, from the pin, in the sign-off run of 98e62ea (``runs/clean_signoff_4.rst``):
+clock arrival at the port registers, from the pin, in the sign-off run of release 1.0:
 
 .. list-table::
    :header-rows: 1

@@ -374,9 +374,9 @@ assertions off. With them on, the latency assertion in ``dwc_part`` failed at th
 Coverage and mutants
 --------------------
 
-At RTL freeze we ran ``signoff run signoff/nylon_dwc.toml --only coverage,mutants`` and
-``signoff run signoff/dwc_part.toml --only bench,mutants`` on commit ba4891a. Both passed with the
-twelve runs above and no exclusion.
+The figures below are from the sign-off runs of release 1.0 (commit ba73f03,
+``runs/release_1_0.rst``), which ran the twelve runs above with no exclusion. The mutants are a
+fixed draw of 30 for each level, so they change only when the RTL does.
 
 .. list-table::
    :header-rows: 1
@@ -388,15 +388,23 @@ twelve runs above and no exclusion.
      - Bar
    * - Lines
      - ``nylon_dwc``
-     - 99.42% (862 of 867)
+     - 99.42% (859 of 864)
      - at least 90%
    * - Branches
      - ``nylon_dwc``
-     - 99.02% (404 of 408)
+     - 99.01% (402 of 406)
+     - at least 90%
+   * - Lines
+     - ``dwc_part``
+     - 99.17% (360 of 363)
+     - at least 90%
+   * - Branches
+     - ``dwc_part``
+     - 99.26% (134 of 135)
      - at least 90%
    * - Mutants, all modules
      - ``nylon_dwc``
-     - 93.3% (28 of 30)
+     - 90.0% (27 of 30)
      - at least 85%
    * - Mutants, control logic
      - ``nylon_dwc``
@@ -417,8 +425,13 @@ functional mode), and the ERROR that the AHB slave gives when the core refuses a
 core refuses only a request left raised across its own reset, or a START that meets a frame still
 running in the core, and no run lands a request in the few cycles in which either can happen.
 
-Three survivors remain, and no test at the ports can catch any of them:
+Four survivors remain, and we know of no test at the ports that can catch any of them:
 
+* ``'~rst_n'`` stuck at 1 in ``dwc_clock_gate`` (top, the gate of ``u_part1``'s second row
+  decoder) keeps that gate open in every cycle. While neither ``load`` nor ``busy`` is set,
+  ``remaining`` is zero, and the only branch taken writes 0 to ``busy`` and ``write_bank``, which
+  already hold 0, so the extra edges change no register. This one is argued from the RTL only. It
+  was not run with and without the mutant as the gather's survivor below was.
 * ``u_store.u_store0.enable`` stuck at 1 (top) only reads the idle coefficient store in cycles
   whose read data nobody uses. It changes the macro's power, not its outputs.
 * ``u_core_reset.stage2`` without its asynchronous reset (top) takes the synchronized reset low at
@@ -548,10 +561,12 @@ its build folder, runs the check as the Makefile gives it, and expects it to pas
 and to fail with it. The bad inputs, or the scripts that make them from the built files, are in
 ``tests/faults/``. Most damage one built file in the copy, and three change a committed file.
 
-The release run itself has not run these faults yet. We ran each fault by hand on the previous
-complete build, the partition after the second round of its closing ECO and the top after the
-third, in a copy of the repository whose build folder held copies of those layouts under the
-variant name ``eco`` that the Makefile uses. Each command was also run on the undamaged copy.
+The release runs of release 1.0 (``runs/release_1_0.rst``) ran every fault: each check passed
+without its fault and failed with it, 8 of 8 for the partition and 7 of 7 for the top. Before
+that, we ran each fault by hand on an earlier complete build, the partition after the second
+round of its closing ECO and the top after the third, in a copy of the repository whose build
+folder held copies of those layouts under the variant name ``eco`` that the Makefile uses. Each
+command was also run on the undamaged copy.
 
 .. list-table::
    :header-rows: 1

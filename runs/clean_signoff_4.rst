@@ -32,7 +32,8 @@ Own checks                             18:48       18:59
 ``make check-views``                   19:01       19:02
 =====================================  ==========  ==========
 
-The partition's ECO added 24 cells. The top's first round added 12 (3 hold, 4 slew, 4 long-wire
+The partition's ECO added 6 cells (4 hold, 2 long-wire buffers), placed again in each of its
+four route sessions. The top's first round added 12 (3 hold, 4 slew, 4 long-wire
 buffers, 1 setup buffer) and resized 3; the second read setup -5.7 ps on the first round's
 extracted layout and resized one drop buffer.
 

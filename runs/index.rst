@@ -451,3 +451,21 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - 0
      - 2,973 um2
+   * - dwc_part, release 1.0 (``release_1_0``)
+     - c44ba4c
+     - GDS, SIGNOFF PASS, release SIGNOFF PASS (faults 8 of 8)
+     - +15.5 ps (sign-off)
+     - 0
+     - +10.3 ps
+     - 0
+     - 0
+     - 5,519 um2
+   * - nylon_dwc, release 1.0 (``release_1_0``)
+     - c44ba4c
+     - GDS, SIGNOFF PASS, release SIGNOFF PASS (faults 7 of 7); flat timing passes; check-views 2.9 ps at SS
+     - +13.9 ps (sign-off)
+     - 0
+     - +7.7 ps
+     - 0
+     - 0
+     - 2,973 um2

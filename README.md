@@ -9,25 +9,24 @@ one hardened partition, `dwc_part`, with 24 SRAM macros in all.
 
 ![nylon_dwc routed](runs/nylon_dwc_route.png)
 
-The routed top of the clean run of 562f4d6: the four partition copies (grey, insides left
+The routed top of release 1.0 (commit ba73f03): the four partition copies (grey, insides left
 out), the top's SRAM macros (orange), its cells (blue) and its M7 signal links (red), drawn by
 `scripts/layout_picture.py` without the M8/M9 power straps.
 
 ## Targets and results
 
-Every figure comes from the clean run of `runs/clean_signoff_4.rst`: `make -j 2 signoff` of
-commit 562f4d6 in a fresh clone with `build/` linked to an empty folder. It stopped in the top's
-second ECO round (RSZ-0074); that round, the top's sign-off, the own checks, `make views-only`,
-`make check-views` and `signoff run --release` at both levels were then run in the same folder at
-98e62ea, whose only flow change is the ECO's fallback for that stop (the top's release again at
-12e264c, which adds two files to one fault's `needs`). `signoff` is the
-project's sign-off command; only its SIGNOFF PASS signs a level off.
+Every figure comes from release 1.0 (`runs/release_1_0.rst`, tag `v1.0`): `make -j 2 signoff`
+of commit ba73f03 in a fresh clone with `build/` linked to an empty folder, then `make views-only`,
+`make check-views` and `signoff run --release` at both levels in the same folder, all at that
+commit. `signoff` is the project's sign-off command; only its SIGNOFF PASS signs a level off.
 
 | Target (SS 0.63 V 100 C, hold also at FF) | Limit | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | `signoff run signoff/dwc_part.toml` |
+| Partition release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS** (31 checks, faults 8 of 8) | `signoff run signoff/dwc_part.toml --release` |
 | Partition setup, hold | 841.75 ps, 25 ps / 8 ps uncertainty, 5% OCV | +15.5 ps, +10.3 ps (FF) | partition sign-off |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (31 checks) | `signoff run signoff/nylon_dwc.toml` |
+| Top release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS** (32 checks, faults 7 of 7) | `signoff run signoff/nylon_dwc.toml --release` |
 | Top setup, func | 841.75 ps | +13.9 ps (TT +138.8, FF +188.3) | top sign-off |
 | Top hold, func and shift | 8 ps uncertainty | +8.2 ps func, +7.7 ps shift (FF) | top sign-off |
 | Shift mode (100 MHz), top setup | met | +410.0 ps | top sign-off |
@@ -43,20 +42,17 @@ project's sign-off command; only its SIGNOFF PASS signs a level off.
 | SLVT share | at most 35% of cells | 6.4% top, 2.8% partition, 3.2% in all | `make check-slvt` |
 | Partition die | 22,460 um2 goal, 56% | 149.85 um square (22,455 um2) | floorplan check, sign-off |
 | Top die | 118,000 um2 goal, channels at most 8 um | 353.54 x 333.72 um (117,983 um2) | top sign-off |
-| DRC, LVS, routing | clean | both levels pass | sign-off |
+| DRC, LVS, routing | clean | both levels pass (the rule deck runs on a sample of 20% of each die's windows) | sign-off |
 | Full scan | every flop | every chain shifted through at both levels | `make check-scan` |
 | Peak and sparse power | reported | 167.74 mW at the peak workload, 142.99 mW sparse; IR of both passes | sign-off, `make check-power` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | top 99.4% and 99.0%, 90.0% and 100%; partition 99.2% and 99.3%, 96.7% and 100% | sign-off |
 
 ## Status
 
-**Both levels give SIGNOFF PASS, every own check passes, and both pass their release bars on one
-build folder, but not at one commit, so release 1.0 is not made.** The partition, the top's flow
-and its first ECO round come from 562f4d6; the top's second round stopped there (RSZ-0074) and was
-finished at 98e62ea. The release runs in the same folder gave SIGNOFF PASS for `dwc_part` at
-98e62ea and, once one fault's `needs` listed the files its check reads, for `nylon_dwc` at 12e264c
-(32 checks, faults 7 of 7). A clean run of the final commit from an empty folder, then the release
-runs, is the next step; the tag `v1.0` waits for it.
+**Release 1.0 (commit ba73f03, tag `v1.0`): SIGNOFF PASS at both levels in their release runs,
+from one `make -j 2 signoff` of that commit in an empty build folder.** The run took 3 hours 33
+minutes to the end of the own checks, with no stop, and every own check, `make check-views` and
+every release fault passed. `signoff/pending` is empty.
 
 Closed:
 
@@ -65,7 +61,8 @@ Closed:
   through an AHB reset (design review R17, `doc/plan.rst`, "RTL freeze").
 * Staged flow: port buffers at their pins after global placement, the partition's clock entry
   buffer and the top's far-sink buffers in the tree stage, closing ECO stages that read sign-off's
-  parasitics. The partition came out with the same figures in the last three clean runs.
+  parasitics. At the pinned thread counts the flow repeats exactly: every sign-off figure of
+  release 1.0 equals that of the run before it (`runs/clean_signoff_4.rst`).
 * Both levels SIGNOFF PASS, flat timing of both levels in func and shift at SS and FF (+13.9 ps
   setup, +7.7 ps hold), and the own checks: scan shift, four-state reset, SLVT share, IR through
   both levels per copy at 1.25 times the workload's and the sparse run's power, worst latency.
@@ -73,24 +70,26 @@ Closed:
   hold arc as a table over the clock's and the input's transition (`runs/model_arcs.rst`). The
   top's agree with the routed top within 2.9 ps at SS and FF (`make check-views`), since each
   port's buffer now stands at its pin (`runs/port_buffers.rst`).
-* Hand-off views from the run (`make views-only`), and the integrator's guide
+* Hand-off views from the release run (`make views-only`), and the integrator's guide
   (`doc/integration.rst`).
-* A release fault with a bad input for every own check (`doc/verification.rst`); own checks,
-  views and faults read each passing level's files in `build/signed`, since the release's fault
-  copies leave out the large files under `build/signoff`.
-* CI (`make ci`) passed at 61f7359 in 733 seconds; it has not run at the commits of this run.
+* A release fault with a bad input for every own check (`doc/verification.rst`), each seen
+  failing in the release runs (partition 8 of 8, top 7 of 7). Own checks, views and faults read each
+  passing level's files in `build/signed`, since the release's fault copies leave out the large
+  files under `build/signoff`.
+* CI (`make ci`) passed at ba73f03 in 945 seconds.
 
 Open:
 
-* One `make signoff` at one commit from an empty folder through both levels' release runs, and
-  release 1.0 with its tag.
-* The closing ECO's router loses access points on pins of untouched nets (DRT-1231): the
-  partition's stage routed four times in this run. The stage lists those nets and routes again,
+* The closing ECO's router loses access points on pins of untouched nets (DRT-1231), so far on
+  the `SE` and `SI` pins of scan flops: the partition's stage routed four times in the release run. The stage lists those nets and routes again,
   which costs time but no slack; the cause is not known.
 * Known weaknesses for integration (`doc/integration.rst`): the top's models carry no OCV derate
   on setup and hold arcs and read output hold optimistic (211 ps at `ahb_hrdata[2]`); the SRAMs
   have typical views only, so their timing and all power and IR figures are estimates; the scan
   ports have no buffer at their pins.
+* Four mutants survive, none caught by a test at the ports (`doc/verification.rst`). One of them,
+  the row decoder's clock gate held open, is argued from the RTL and not run with and without the
+  mutant.
 
 ## Using the repository
 
