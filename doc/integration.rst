@@ -77,9 +77,15 @@ top's ports. The wrapper gets the SDC's clocks, drivers, loads and port delays, 
 moved by the clock arrival at its reference register. The routed top is timed in OpenROAD with
 sign-off's parasitics and the same constraints, also without derates, and the worst slack of every
 constrained port is compared at SS and FF. Input setup and hold and output setup must agree
-within 10 ps. Output
-hold is printed only. ``make check-views-drivers`` writes a slow model with the port drivers in
-and passes only if ``check-views`` rejects it.
+within 6 ps. Output hold is printed only. ``make check-views-drivers`` writes a slow model with
+the port drivers in and passes only if ``check-views`` rejects it.
+
+Release 1.0 judged the views at 10 ps. Run on its views afterwards, ``check-views-drivers``
+failed, because the drivers' model read only 8.0 to 8.7 ps from the routed top (120 port checks
+over 6 ps, first ``ahb_hsel`` setup). Each port's buffer now stands at its pin, so the drivers
+add far less than the 25 ps they did before. The tolerance is now 6 ps, between the clean views'
+4.2 ps and the drivers' 8.0 ps. At 6 ps, on the same views, ``check-views`` passes at SS and FF,
+and ``check-views-drivers`` passes, since the drivers' model now fails.
 
 On the signed-off layouts of release 1.0 (commit ba73f03) the check gave:
 

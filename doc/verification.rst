@@ -657,7 +657,9 @@ command was also run on the undamaged copy.
      - The slow model gives ``m_axis_tvalid`` half of its clock-to-output delay
        (``model_output_fast.py``).
      - Fails: ``1 port checks differ by more than 10 ps, first m_axis_tvalid setup: layout 266.1
-       ps, model 604.0 ps``. Clean: VIEWS PASS, 734 port checks within 10 ps.
+       ps, model 604.0 ps``. Clean: VIEWS PASS, 734 port checks within 10 ps. At the tolerance of
+       6 ps, on release 1.0's views: ``1 port checks differ by more than 6 ps, first
+       m_axis_tvalid setup: layout 270.0 ps, model 595.0 ps``; clean, VIEWS PASS within 6 ps.
 
 The flat timing and view faults run one corner, and the latency fault the sparse run only, to keep
 the release run short. The damage is made where that run reads it.

@@ -84,6 +84,21 @@ record not applicable in a recording run). The recorded setup moved from +9.0 to
 partition and from +10.8 to +13.9 ps in the top, and hold from +7.1 to +10.3 ps and from +4.9 to
 +7.7 ps. The committed file now holds these figures.
 
+After the release, ``make check-views-drivers`` was run on its views for the first time, and it
+failed: the slow model written with the port drivers in read 8.0 to 8.7 ps from the routed top,
+inside the 10 ps tolerance, so ``check-views`` passed it. The next commit sets the tolerance to 6
+ps, between the clean views' 4.2 ps (output setup at SS) and the drivers' 8.0 ps, and the
+``model_output_fast`` fault's expected message with it. In the same clone and folder, with that
+change applied to the checkout::
+
+    VIEWS PASS: 734 port checks at SS within 6 ps of the routed top
+    VIEWS PASS: 734 port checks at FF within 6 ps of the routed top
+    VIEWS FAIL: 120 port checks differ by more than 6 ps, first ahb_hsel setup: layout 1398.7 ps, model 1405.3 ps
+    VIEWS FAIL: 1 port checks differ by more than 6 ps, first m_axis_tvalid setup: layout 270.0 ps, model 595.0 ps
+
+The third line is the drivers' model, on which ``check-views-drivers`` now passes. The fourth is
+the fault's damaged model, checked by hand; no release run has judged the fault at 6 ps.
+
 Not run or estimated:
 
 - sign-off's rule deck ran on a drawn sample of each die, 45 of 225 windows of the partition and

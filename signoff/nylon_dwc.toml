@@ -170,6 +170,6 @@ release = true
 name = "model_output_fast"
 build = "python3 tests/faults/model_output_fast.py"
 command = "make check-views VIEWS_CHECK_CORNERS=SS:slow"
-says = "port checks differ by more than 10 ps, first m_axis_tvalid setup"
+says = "port checks differ by more than 6 ps, first m_axis_tvalid setup"
 needs = ["build/nylon_dwc/results/asap7/nylon_dwc/eco/6_final.odb", "build/signed/nylon_dwc/parasitics/SS.spef"]
 release = true

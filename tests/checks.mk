@@ -124,11 +124,13 @@ check-power:
 # The top's timing models read back as a black box, port by port against the routed top at SS and
 # FF. Both sides keep the SDC's port drivers and loads and leave out its derates, which
 # write_timing_model does not carry. The tolerance covers the input slew that the model's scalar
-# constraints cannot see.
+# constraints cannot see, under 3 ps with each port's buffer at its pin. At 10 ps the check passed
+# a slow model written with the port drivers in (8.0 to 8.7 ps), and the routed top reads up to
+# 4.2 ps, so it is 6 ps.
 VIEWS_CHECK_MODELS ?= $(VIEWS)
 VIEWS_CHECK_WORK = $(CHECKS_WORK)/views
 VIEWS_CHECK_CORNERS = SS:slow FF:fast
-VIEWS_TOLERANCE_PS = 10
+VIEWS_TOLERANCE_PS = 6
 VIEWS_CHECK_RUN = taskset -c $(NYLON_DWC_CPUS) env SIGNOFF_MODE=func DWC_VIEWS_ODB=$(NYLON_DWC_FINAL)/6_final.odb \
 	DWC_VIEWS_PART=$(DWC_PART_FINAL) DWC_VIEWS_SDC=$(CHECKS_ROOT)/constraints/nylon_dwc.sdc
 

@@ -34,7 +34,7 @@ commit. `signoff` is the project's sign-off command; only its SIGNOFF PASS signs
 | Static IR of the top level, workload power | 1.2% per rail | 0.96% VDD, 1.13% VSS | top sign-off |
 | Static IR, 1.25 x peak power, levels summed | 3% per rail | 1.20% VDD, 1.42% VSS in the top logic; per copy at most 1.33% | `make check-ir` |
 | Flat timing, both levels | met in both modes at SS and FF | met: func SS top +13.9 ps, copies +15.5 ps, into and out of `u_part2` +16.2 and +17.7 ps; hold +8.2 ps func, +7.7 ps shift | `make check-flat` |
-| Top timing models against the routed top | within 10 ps | 2.9 ps largest (SS), 2.6 ps (FF) | `make check-views` |
+| Top timing models against the routed top | within 6 ps (10 ps in the release run) | 4.2 ps largest (SS output setup), 2.6 ps (FF) | `make check-views` |
 | Sparse throughput | at least 0.98 pixel per cycle | 0.9965 | bench `+test=sparse` |
 | Dense throughput (peak workload) | at most 3.06 cycles per pixel | 2.6685 | bench `+test=workload` |
 | Peak workload length | under 50,000 cycles | 37,426 | bench `+test=workload` |
@@ -68,8 +68,10 @@ Closed:
   both levels per copy at 1.25 times the workload's and the sparse run's power, worst latency.
 * Timing models: the partition's carry the OCV derate of its own paths and hold each setup and
   hold arc as a table over the clock's and the input's transition (`runs/model_arcs.rst`). The
-  top's agree with the routed top within 2.9 ps at SS and FF (`make check-views`), since each
-  port's buffer now stands at its pin (`runs/port_buffers.rst`).
+  top's agree with the routed top within 4.2 ps at SS and FF (`make check-views`), since each
+  port's buffer now stands at its pin (`runs/port_buffers.rst`). After the release the check's
+  tolerance went from 10 to 6 ps, because at 10 ps it passed a model written with the port
+  drivers in (8.7 ps off). At 6 ps it passes on the release's views and rejects that model.
 * Hand-off views from the release run (`make views-only`), and the integrator's guide
   (`doc/integration.rst`).
 * A release fault with a bad input for every own check (`doc/verification.rst`), each seen
@@ -87,6 +89,8 @@ Open:
   on setup and hold arcs and read output hold optimistic (211 ps at `ahb_hrdata[2]`); the SRAMs
   have typical views only, so their timing and all power and IR figures are estimates; the scan
   ports have no buffer at their pins.
+* The view check's tolerance changed after release 1.0 (10 to 6 ps). Its release fault was seen
+  failing at 6 ps by hand on the release's views; no release run has judged it at 6 ps yet.
 * Four mutants survive, none caught by a test at the ports (`doc/verification.rst`). One of them,
   the row decoder's clock gate held open, is argued from the RTL and not run with and without the
   mutant.
