@@ -4,7 +4,9 @@
 // becomes one held request to the core, and the data phase waits for its acknowledge.
 // If the core enters reset, we give ERROR after four cycles of CORE_RESET (or wait for the
 // core's own answer after a shorter reset) and keep the request raised until the core refuses
-// it, so the handshake always closes.
+// it, so the handshake always closes. A pending flag, raised at the address phase of a write that
+// may become a request, tells the core that a request is on its way, so that the core refuses it
+// if a core reset comes first.
 module dwc_ahb_slave (
   input  logic         clk_ahb,
   input  logic         rst_ahb_n,
@@ -26,6 +28,7 @@ module dwc_ahb_slave (
   output logic         irq,
 
   output logic         cmd_req,
+  output logic         cmd_pending,
   output logic         cmd_start,
   output logic [7:0]   cmd_channel,
   output logic [124:0] cmd_data,
@@ -114,6 +117,7 @@ module dwc_ahb_slave (
   logic        busy_q;
   logic        done_ack_q;
   logic        req_q;
+  logic        pending_q;
 
   // Data phase of a zero-wait access
   logic       data_write;
@@ -164,8 +168,10 @@ module dwc_ahb_slave (
     if (!rst_n) begin
       state <= IDLE;
       req_q <= 1'b0;
+      pending_q <= 1'b0;
     end else if (early_q) begin
       state <= ERROR2;
+      pending_q <= 1'b0;
     end else begin
       if (ack_seen) begin
         req_q <= 1'b0;
@@ -177,8 +183,10 @@ module dwc_ahb_slave (
             state <= ERROR1;
           end else if (take & ahb_hwrite & register_space & (ahb_haddr[4:2] == REG_CTRL)) begin
             state <= CTRL_WRITE;
+            pending_q <= 1'b1;
           end else if (take & ahb_hwrite & store_offset12) begin
             state <= LAUNCH;
+            pending_q <= 1'b1;
           end else begin
             state <= IDLE;
           end
@@ -191,8 +199,10 @@ module dwc_ahb_slave (
         CTRL_WRITE: begin
           if (!ahb_hwdata[0]) begin
             state <= IDLE;
+            pending_q <= 1'b0;
           end else if (busy_q | ~geometry_ok) begin
             state <= ERROR1;
+            pending_q <= 1'b0;
           end else begin
             state <= LAUNCH;
           end
@@ -201,6 +211,7 @@ module dwc_ahb_slave (
         LAUNCH: begin
           if (core_in_reset) begin
             state <= ERROR1;
+            pending_q <= 1'b0;
           end else if (!req_q && !ack_seen) begin
             req_q <= 1'b1;
             state <= WAIT_ACK;
@@ -212,8 +223,10 @@ module dwc_ahb_slave (
         WAIT_ACK: begin
           if (ack_seen) begin
             state <= cmd_refused ? ERROR1 : IDLE;
+            pending_q <= 1'b0;
           end else if (core_in_reset && (reset_cycles == 2'd3)) begin
             state <= ERROR1;
+            pending_q <= 1'b0;
           end
         end
 
@@ -316,13 +329,20 @@ module dwc_ahb_slave (
 
   // Busy view
   // During reset it follows the core, so that it shows the core's state afterwards. Out of reset
-  // it is set by the START completion and cleared by the frame end or by the core dropping busy
-  // (core reset). The core raises busy a cycle before the start acknowledge, so busy_seen is
-  // already high when start_ok sets the flag.
+  // it is set by the START completion or by a rise of the core's busy, and cleared by the frame
+  // end or by the core dropping busy (core reset). The core raises busy a cycle before the start
+  // acknowledge, so busy_seen is already high when start_ok sets the flag. The rise sets it for a
+  // START that the core took while an AHB reset cut the write, which then never completes.
+  logic busy_seen_q;
+
+  always_ff @(posedge clk_ahb) begin
+    busy_seen_q <= busy_seen;
+  end
+
   always_ff @(posedge clk_ahb) begin
     if (!rst_n) begin
       busy_q <= busy_seen;
-    end else if (start_ok) begin
+    end else if (start_ok || (busy_seen && !busy_seen_q)) begin
       busy_q <= 1'b1;
     end else if (done_set || !busy_seen) begin
       busy_q <= 1'b0;
@@ -356,7 +376,8 @@ module dwc_ahb_slave (
   assign ahb_hreadyout = ~rst_ahb_n | (~early_q & state_ready);
   assign ahb_hresp     = rst_ahb_n & ((early_q & rst_n) | state_error);
 
-  assign cmd_req  = req_q;
+  assign cmd_req     = req_q;
+  assign cmd_pending = pending_q;
   assign done_ack = done_ack_q;
   assign irq      = rst_ahb_n & irq_en & done_flag;
 

@@ -2,12 +2,14 @@
 // A store request writes its entry into the load store, and a start request swaps the stores,
 // copies the geometry and starts the frame. The acknowledge rises in the cycle in which the
 // entry is written or the start is taken, and it survives a core reset, so that the AHB side
-// never answers ERROR for a request that the core has carried out.
+// never answers ERROR for a request that the core has carried out. A request that a core reset
+// meets between its address phase and the cycle in which it is carried out is refused.
 module dwc_core_ctrl (
   input  logic         clk_core,
   input  logic         rst_n,
 
   input  logic         cmd_req,
+  input  logic         cmd_pending,
   input  logic         cmd_start,
   input  logic [7:0]   cmd_channel,
   input  logic [21:0]  cmd_geometry,
@@ -37,20 +39,33 @@ module dwc_core_ctrl (
   // These synchronizers have no reset, because after a core reset the core must see the
   // request as it really is and not a cleared copy.
   logic req_seen;
+  logic pending_seen;
   logic done_ack_seen;
 
-  dwc_sync u_sync_req      (.clk(clk_core), .rst_n(1'b1), .async_in(cmd_req),  .sync_out(req_seen));
+  dwc_sync u_sync_req      (.clk(clk_core), .rst_n(1'b1), .async_in(cmd_req),     .sync_out(req_seen));
+  dwc_sync u_sync_pending  (.clk(clk_core), .rst_n(1'b1), .async_in(cmd_pending), .sync_out(pending_seen));
   dwc_sync u_sync_done_ack (.clk(clk_core), .rst_n(1'b1), .async_in(done_ack), .sync_out(done_ack_seen));
 
-  // A request that is raised when the core leaves reset was answered by the AHB side or met
-  // the reset, so it is refused. The core then waits for the request to fall.
-  logic stale;
+  // A request that is raised or pending when the core leaves reset was answered by the AHB side
+  // or met the reset, so it is refused. The core waits for the request and the pending flag to
+  // fall and stay low for three cycles. The pending flag rises at the address phase, so those
+  // three samples cover an address phase taken up to the last edge of the reset, and a reset that
+  // begins after it, however short.
+  logic       stale;
+  logic [1:0] quiet_q;
+  logic       quiet;
+
+  assign quiet = ~req_seen & ~pending_seen;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      stale <= 1'b1;
-    end else if (!req_seen) begin
-      stale <= 1'b0;
+      stale   <= 1'b1;
+      quiet_q <= 2'b00;
+    end else begin
+      quiet_q <= {quiet_q[0], quiet};
+      if (quiet && (quiet_q == 2'b11)) begin
+        stale <= 1'b0;
+      end
     end
   end
 

@@ -66,6 +66,7 @@ module nylon_dwc (
 
   // AHB slave and core control
   logic         cmd_req;
+  logic         cmd_pending;
   logic         cmd_start;
   logic [7:0]   cmd_channel;
   logic [124:0] cmd_data;
@@ -93,6 +94,7 @@ module nylon_dwc (
     .ahb_hresp       (ahb_hresp),
     .irq             (irq),
     .cmd_req         (cmd_req),
+    .cmd_pending     (cmd_pending),
     .cmd_start       (cmd_start),
     .cmd_channel     (cmd_channel),
     .cmd_data        (cmd_data),
@@ -120,6 +122,7 @@ module nylon_dwc (
     .clk_core      (clk_core),
     .rst_n         (core_rst_n),
     .cmd_req       (cmd_req),
+    .cmd_pending   (cmd_pending),
     .cmd_start     (cmd_start),
     .cmd_channel   (cmd_channel),
     .cmd_geometry  (cmd_data[21:0]),
