@@ -37,6 +37,8 @@ module nylon_dwc_tb;
 
   localparam logic [16:0] RUN = 17'h10000;
   localparam real AHB_PERIOD_NS = 3.367;
+  localparam real CORE_CLOCK_START_NS = 0.5;
+  localparam real AHB_CLOCK_START_NS = 0.9;
   localparam int AHB_SLOTS = 1024;
   localparam int HISTORY = 4096;
 
@@ -145,21 +147,24 @@ module nylon_dwc_tb;
   int     seed = 1;
   real    core_period_ns = 0.84175;
   longint watchdog_cycles = 200000;
+  real    core_clock_slip = 0.0;
 
   // Clocks
   // Edges are placed from absolute time so that the 1 ps grid does not lock the two clocks
-  // into an exact 4:1 ratio.
+  // into an exact 4:1 ratio. At the default periods the phase between them never changes, so a
+  // test can add to core_clock_slip to move clk_core against clk_ahb, which stretches one half
+  // cycle of clk_core.
   initial begin : core_clock
     realtime origin;
     longint toggles;
     toggles = 0;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.84175;
-    #0.5;
+    #(CORE_CLOCK_START_NS);
     origin = $realtime;
     forever begin
       toggles++;
-      #(origin + toggles * core_period_ns / 2.0 - $realtime);
+      #(origin + core_clock_slip + toggles * core_period_ns / 2.0 - $realtime);
       clk_core = ~clk_core;
     end
   end
@@ -168,7 +173,7 @@ module nylon_dwc_tb;
     realtime origin;
     longint toggles;
     toggles = 0;
-    #0.9;
+    #(AHB_CLOCK_START_NS);
     origin = $realtime;
     forever begin
       toggles++;
@@ -1773,6 +1778,221 @@ module nylon_dwc_tb;
     run_frame();
   endtask
 
+  // Resets placed against one write
+
+  // A reset edge is moved at least 40 ps past any edge of the given clock, because an edge on
+  // both at once is decided by the simulator's event order and not by the synchronizers.
+  function automatic realtime clear_of_edges(realtime when, real period, real origin);
+    real half;
+    real phase;
+    half = period / 2.0;
+    phase = (when - origin) - half * $floor((when - origin) / half);
+    if (phase < 0.04)
+      return when + 0.04 - phase;
+    if (phase > half - 0.04)
+      return when + half - phase + 0.04;
+    return when;
+  endfunction
+
+  // Issues a write whose address phase is taken at a known clk_ahb edge (A0), and returns 0.1 ns
+  // after the edge before it, with the time of A0
+  task automatic issue_at_edge(input logic [13:0] address, input logic [31:0] data, output int id,
+                               output longint phase_edge, output realtime phase_time);
+    longint start;
+    start = ahb_edge + 2;
+    ahb_issue(1'b1, NONSEQ, 1'b1, 3'd2, address, data, start, 0, id);
+    while (ahb_edge < start) begin
+      @(posedge clk_ahb);
+      #0.1;
+    end
+    phase_edge = start + 1;
+    phase_time = $realtime - 0.1 + AHB_PERIOD_NS;
+  endtask
+
+  task automatic wait_response(input int id, input string point, output logic response_error);
+    int guard;
+    guard = 0;
+    while (!ahb_finished[id]) begin
+      @(posedge clk_ahb);
+      guard++;
+      if (guard > 100)
+        fatal($sformatf("%s: the write never completed", point));
+    end
+    response_error = ahb_error[id];
+  endtask
+
+  function automatic string signed_ns(real value);
+    return (value < 0.0) ? $sformatf("- %0.3f ns", -value) : $sformatf("+ %0.3f ns", value);
+  endfunction
+
+  task automatic small_frame();
+    set_geometry(8, 2, 1);
+    new_frame(8, 2, 1);
+    fill(FRAME_RANDOM);
+    encode_source();
+    run_frame();
+  endtask
+
+  // Core reset after the address phase of a START or a store write
+  // A write that gets OKAY must have been carried out before the reset. A START then leaves no
+  // frame after it, since the reset ends the frame. A store write leaves its entry in the store
+  // that was the load store at the address phase (store 0, ACTIVE being 1), where no other entry
+  // gives the same output. ERROR leaves no frame and no entry in either store.
+  task automatic core_cut_write(input logic start, input int point, input real offset,
+                                input real length, input logic after_end);
+    int id;
+    int channel;
+    longint phase_edge;
+    logic response_error;
+    logic [13:0] address;
+    logic [31:0] data;
+    logic [127:0] marker;
+    logic [127:0] entry;
+    realtime phase_time;
+    realtime fall;
+    realtime rise;
+    string label;
+    channel = point % 16;
+
+    // store 0 as load store, entry blank in both stores
+    if (start) begin
+      new_frame(8, 2, 1);
+      fill(FRAME_RANDOM);
+      encode_source();
+      address = CTRL;
+      data = {30'd0, !irq_enable_model, 1'b1};
+    end else begin
+      if (active_model)
+        small_frame();
+      write_entry(channel, 128'd0);
+      small_frame();
+      write_entry(channel, 128'd0);
+
+      // no taps, so that the bias is the output
+      marker = '0;
+      marker[103:72] = 32'(1 + point % 100);
+      marker[119:104] = 16'd1;
+      for (int k = 0; k < 3; k++)
+        reg_write(STORE + 14'(16 * channel + 4 * k), marker[32 * k +: 32], 1'b0);
+      address = STORE + 14'(16 * channel + 12);
+      data = marker[127:96];
+    end
+
+    // the write and the reset, at a new phase of clk_core
+    core_clock_slip += 0.382 * core_period_ns;
+    issue_at_edge(address, data, id, phase_edge, phase_time);
+    label = $sformatf("%s point %0d", start ? "START" : "store write", point);
+    if (after_end) begin
+      wait_response(id, label, response_error);
+      if (response_error)
+        error($sformatf("%s: got ERROR with no reset", label));
+      if (start)
+        reg_check(STATUS, {30'd0, !active_model, 1'b1});
+      fall = $realtime + 1.0;
+    end else begin
+      fall = phase_time + offset;
+    end
+    fall = clear_of_edges(fall, core_period_ns, CORE_CLOCK_START_NS + core_clock_slip);
+    rise = clear_of_edges(fall + length, core_period_ns, CORE_CLOCK_START_NS + core_clock_slip);
+    #(fall - $realtime);
+    core_reset_begin();
+    #(rise - $realtime);
+    rst_core_n = 1'b1;
+    wait_response(id, label, response_error);
+    if (ahb_taken_edge[id] != phase_edge)
+      error($sformatf("bench: %s taken at edge %0d, want %0d", label, ahb_taken_edge[id],
+                      phase_edge));
+    $display("%s: rst_core_n low at A0 %s for %0.3f ns, %s", label, signed_ns(fall - phase_time),
+             rise - fall, response_name(response_error));
+
+    // the outcome in the models
+    if (!response_error) begin
+      if (start) begin
+        apply_write(CTRL, data);
+      end else begin
+        store_model[0][channel] = marker;
+        store_known[0][channel] = 1'b1;
+      end
+    end
+    if (fall < phase_time && !response_error)
+      error($sformatf("%s: OKAY with the core in reset before the address phase", label));
+
+    // registers after the reset
+    wait_core_ready();
+    reg_check(IRQ, 32'd0);
+    if (irq)
+      error($sformatf("%s: irq high after the core reset", label));
+    check_registers();
+
+    // first store write after the reset, read by the next frame
+    random_entry(COEF_BIAS, entry);
+    write_entry((channel + 1) % 16, entry);
+
+    if (start) begin
+      // the frame's tokens must wait for the next START
+      send_frame();
+      repeat (60) @(posedge clk_core);
+      if (input_queue.size() != next_tokens.size())
+        error($sformatf("%s: s_axis took %0d tokens after the core reset", label,
+                        next_tokens.size() - input_queue.size()));
+      reg_check(STATUS, 32'd0);
+      start_frame();
+      wait_frame_end();
+    end else begin
+      // store 1, then store 0
+      small_frame();
+      small_frame();
+    end
+  endtask
+
+  localparam int CORE_CUT_POINTS = 75;
+
+  task automatic test_reset_core_request();
+    int step;
+    real offset;
+    real length;
+    input_gap_percent = 0;
+    ready_percent = 100;
+
+    // ACTIVE 0 and both stores loaded
+    core_reset_begin();
+    repeat (4) @(posedge clk_core);
+    core_reset_end();
+    wait_core_ready();
+    reg_write(CTRL, 32'h0, 1'b0);
+    set_geometry(8, 2, 1);
+    load_entries(0, 16, COEF_BIAS);
+    small_frame();
+    load_entries(0, 16, COEF_BIAS);
+
+    // Each kind starts with a known case and a reset from before the address phase, and ends
+    // with a reset after the write has completed. Between them every offset takes a reset of one
+    // to three clk_core cycles and one of three and a half to six. One call site keeps the
+    // generated code small.
+    for (int point = 0; point < 2 * CORE_CUT_POINTS; point++) begin
+      step = point % CORE_CUT_POINTS;
+      offset = 0.1 + 0.37 * ((step - 2) / 2);
+      if (step % 2 == 0)
+        length = core_period_ns * (1.0 + 0.5 * ((3 * step) % 5));
+      else
+        length = core_period_ns * (3.5 + 0.5 * ((2 * step) % 6));
+      case (step)
+        0: begin
+          offset = (point == 0) ? 1.68 : 0.88;
+          length = (point == 0) ? 2.54 : 1.90;
+        end
+        1: begin
+          offset = -1.5;
+          length = 2.0 * AHB_PERIOD_NS;
+        end
+        default: ;
+      endcase
+      core_cut_write(point < CORE_CUT_POINTS, point, offset, length,
+                     step == CORE_CUT_POINTS - 1);
+    end
+    small_frame();
+  endtask
+
   // AHB reset alone, in mid-traffic, with address phases as it ends
   task automatic ahb_reset_pulse(input int cycles, input int phase_edge, input logic [13:0] address,
                                  input logic [31:0] data, input logic expect_error);
@@ -2006,6 +2226,111 @@ module nylon_dwc_tb;
     end
     if (failing != "")
       error($sformatf("DONE not set exactly once with rst_ahb_n at offsets%s", failing));
+  endtask
+
+  // AHB reset that cuts a START, with m_axis held so that a started frame keeps running. The
+  // write's own response is not judged, since the reset ends its data phase.
+  task automatic ahb_cut_start(input int point, input real offset, input real length);
+    int id;
+    longint phase_edge;
+    logic response_error;
+    logic old_active;
+    logic runs;
+    logic [31:0] first_status;
+    logic [31:0] status;
+    realtime phase_time;
+    realtime fall;
+    realtime rise;
+    string label;
+    string outcome;
+    label = $sformatf("AHB reset point %0d", point);
+
+    set_geometry(16, 4, 1);
+    new_frame(16, 4, 1);
+    fill(FRAME_RANDOM);
+    encode_source();
+    ready_percent = 0;
+    old_active = active_model;
+
+    // the START and the reset, at a new phase of clk_core
+    core_clock_slip += 0.382 * core_period_ns;
+    issue_at_edge(CTRL, 32'h1, id, phase_edge, phase_time);
+    fall = clear_of_edges(phase_time + offset, AHB_PERIOD_NS, AHB_CLOCK_START_NS);
+    rise = clear_of_edges(fall + length, AHB_PERIOD_NS, AHB_CLOCK_START_NS);
+    #(fall - $realtime);
+    ahb_reset_begin();
+    #(rise - $realtime);
+    rst_ahb_n = 1'b1;
+    wait_response(id, label, response_error);
+    if (ahb_taken_edge[id] != phase_edge)
+      error($sformatf("bench: %s taken at edge %0d, want %0d", label, ahb_taken_edge[id],
+                      phase_edge));
+
+    // STATUS at the first access after the reset and sixteen cycles on
+    ahb_idle(3);
+    reg_read(STATUS, first_status);
+    ahb_idle(13);
+    reg_read(STATUS, status);
+    runs = status[1] != old_active;
+    outcome = runs ? "frame runs" : "no frame";
+    $display("%s: rst_ahb_n low at A0 %s for %0.3f ns, STATUS %0h then %0h, %s", label,
+             signed_ns(fall - phase_time), rise - fall, first_status, status, outcome);
+    if (status[0] != runs)
+      error($sformatf("%s: STATUS %08h with ACTIVE %0s, want BUSY %0d", label, status,
+                      runs ? "changed" : "unchanged", runs));
+    if (first_status[3:0] !== status[3:0])
+      error($sformatf("%s: STATUS %08h after the reset, then %08h", label, first_status,
+                      status));
+    if (status[3])
+      error($sformatf("%s: STATUS.CORE_RESET set", label));
+    check_registers();
+    reg_check(IRQ, 32'd0);
+
+    if (runs) begin
+      // the frame as started, with the geometry that the reset has since cleared
+      frame_open = 1'b1;
+      input_budget += next_tokens.size();
+      launch_frame(!active_model);
+      active_model = !active_model;
+      send_frame();
+      repeat (120) @(posedge clk_core);
+      reg_check(STATUS, {30'd0, active_model, 1'b1});
+      ready_percent = 100;
+      wait_frame_end();
+    end else begin
+      send_frame();
+      repeat (60) @(posedge clk_core);
+      if (input_queue.size() != next_tokens.size())
+        error($sformatf("%s: s_axis took %0d tokens with no frame started", label,
+                        next_tokens.size() - input_queue.size()));
+      ready_percent = 100;
+      set_geometry(16, 4, 1);
+      start_frame();
+      wait_frame_end();
+    end
+  endtask
+
+  task automatic test_reset_ahb_start();
+    real offset;
+    real length;
+    input_gap_percent = 0;
+    ready_percent = 100;
+    reg_write(CTRL, 32'h0, 1'b0);
+    load_entries(0, 16, COEF_RANDOM);
+    small_frame();
+    load_entries(0, 16, COEF_RANDOM);
+
+    // a known case first, then 1 to 4 clk_ahb cycles after A0 with two lengths
+    for (int point = 0; point < 63; point++) begin
+      if (point == 0) begin
+        offset = 7.0;
+        length = 2.02;
+      end else begin
+        offset = AHB_PERIOD_NS * (1.0 + 0.05 * (point - 1));
+        length = (point % 2 == 1) ? 2.02 : 1.5 * AHB_PERIOD_NS;
+      end
+      ahb_cut_start(point, offset, length);
+    end
   endtask
 
   // Register map, ERROR cases and requests that meet
@@ -2398,7 +2723,8 @@ module nylon_dwc_tb;
       random_state[s] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (s + 1);
     case (test_name)
       "workload": watchdog_cycles = 49000;
-      "coeff", "groups": watchdog_cycles = 80000;
+      "coeff", "groups", "reset_ahb", "reset_ahb_start": watchdog_cycles = 80000;
+      "reset_core", "reset_core_request": watchdog_cycles = 160000;
       default: watchdog_cycles = 40000;
     endcase
     #0.2;
@@ -2410,13 +2736,19 @@ module nylon_dwc_tb;
       "backpressure": test_backpressure();
       "coeff": test_coefficients();
       "groups": test_groups();
-      "reset_core": test_reset_core();
-      // Sign-off takes at most twelve runs, so the resets at a frame end share this one.
+      // Sign-off takes at most twelve runs, so the reset sweeps share the runs of their domain.
+      "reset_core": begin
+        test_reset_core();
+        test_reset_core_request();
+      end
+      "reset_core_request": test_reset_core_request();
       "reset_ahb": begin
         test_reset_ahb();
         test_reset_ahb_done();
+        test_reset_ahb_start();
       end
       "reset_ahb_done": test_reset_ahb_done();
+      "reset_ahb_start": test_reset_ahb_start();
       "ahb": test_ahb();
       "malformed": test_malformed();
       "vectors": test_vectors();
