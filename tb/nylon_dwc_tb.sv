@@ -148,12 +148,14 @@ module nylon_dwc_tb;
   real    core_period_ns = 0.84175;
   longint watchdog_cycles = 200000;
   real    core_clock_slip = 0.0;
+  real    ahb_period_ns = AHB_PERIOD_NS;
 
   // Clocks
   // Edges are placed from absolute time so that the 1 ps grid does not lock the two clocks
   // into an exact 4:1 ratio. At the default periods the phase between them never changes, so a
   // test can add to core_clock_slip to move clk_core against clk_ahb, which stretches one half
-  // cycle of clk_core.
+  // cycle of clk_core. A test can also set ahb_period_ns, which takes effect at the next clk_ahb
+  // edge.
   initial begin : core_clock
     realtime origin;
     longint toggles;
@@ -172,12 +174,19 @@ module nylon_dwc_tb;
   initial begin : ahb_clock
     realtime origin;
     longint toggles;
+    real period;
     toggles = 0;
+    period = ahb_period_ns;
     #(AHB_CLOCK_START_NS);
     origin = $realtime;
     forever begin
+      if (ahb_period_ns != period) begin
+        origin = origin + toggles * period / 2.0;
+        toggles = 0;
+        period = ahb_period_ns;
+      end
       toggles++;
-      #(origin + toggles * AHB_PERIOD_NS / 2.0 - $realtime);
+      #(origin + toggles * period / 2.0 - $realtime);
       clk_ahb = ~clk_ahb;
     end
   end
@@ -1806,7 +1815,7 @@ module nylon_dwc_tb;
       #0.1;
     end
     phase_edge = start + 1;
-    phase_time = $realtime - 0.1 + AHB_PERIOD_NS;
+    phase_time = $realtime - 0.1 + ahb_period_ns;
   endtask
 
   task automatic wait_response(input int id, input string point, output logic response_error);
@@ -1833,13 +1842,14 @@ module nylon_dwc_tb;
     run_frame();
   endtask
 
-  // Core reset after the address phase of a START or a store write
-  // A write that gets OKAY must have been carried out before the reset. A START then leaves no
+  // Core resets after the address phase of a START or a store write
+  // A write that gets OKAY must have been carried out before the first reset. A START then leaves no
   // frame after it, since the reset ends the frame. A store write leaves its entry in the store
   // that was the load store at the address phase (store 0, ACTIVE being 1), where no other entry
   // gives the same output. ERROR leaves no frame and no entry in either store.
   task automatic core_cut_write(input logic start, input int point, input real offset,
-                                input real length, input logic after_end);
+                                input real length, input int resets, input real gap,
+                                input logic after_end);
     int id;
     int channel;
     longint phase_edge;
@@ -1851,6 +1861,7 @@ module nylon_dwc_tb;
     realtime phase_time;
     realtime fall;
     realtime rise;
+    realtime next_fall;
     string label;
     channel = point % 16;
 
@@ -1893,17 +1904,27 @@ module nylon_dwc_tb;
       fall = phase_time + offset;
     end
     fall = clear_of_edges(fall, core_period_ns, CORE_CLOCK_START_NS + core_clock_slip);
-    rise = clear_of_edges(fall + length, core_period_ns, CORE_CLOCK_START_NS + core_clock_slip);
-    #(fall - $realtime);
-    core_reset_begin();
-    #(rise - $realtime);
-    rst_core_n = 1'b1;
+    next_fall = fall;
+    for (int n = 0; n < resets; n++) begin
+      rise = clear_of_edges(next_fall + length, core_period_ns,
+                            CORE_CLOCK_START_NS + core_clock_slip);
+      #(next_fall - $realtime);
+      core_reset_begin();
+      #(rise - $realtime);
+      rst_core_n = 1'b1;
+      next_fall = clear_of_edges(rise + gap, core_period_ns, CORE_CLOCK_START_NS + core_clock_slip);
+    end
     wait_response(id, label, response_error);
     if (ahb_taken_edge[id] != phase_edge)
       error($sformatf("bench: %s taken at edge %0d, want %0d", label, ahb_taken_edge[id],
                       phase_edge));
-    $display("%s: rst_core_n low at A0 %s for %0.3f ns, %s", label, signed_ns(fall - phase_time),
-             rise - fall, response_name(response_error));
+    if (resets == 1)
+      $display("%s: rst_core_n low at A0 %s for %0.3f ns, %s", label,
+               signed_ns(fall - phase_time), rise - fall, response_name(response_error));
+    else
+      $display("%s: rst_core_n low %0d times from A0 %s to A0 %s (%0.3f ns each, %0.3f ns apart, clk_ahb %0.3f ns), %s",
+               label, resets, signed_ns(fall - phase_time), signed_ns(rise - phase_time), length,
+               gap, ahb_period_ns, response_name(response_error));
 
     // the outcome in the models
     if (!response_error) begin
@@ -1946,11 +1967,13 @@ module nylon_dwc_tb;
   endtask
 
   localparam int CORE_CUT_POINTS = 75;
+  localparam int CORE_BURST_POINTS = 16;
 
   task automatic test_reset_core_request();
     int step;
     real offset;
     real length;
+    real gap;
     input_gap_percent = 0;
     ready_percent = 100;
 
@@ -1987,9 +2010,27 @@ module nylon_dwc_tb;
         end
         default: ;
       endcase
-      core_cut_write(point < CORE_CUT_POINTS, point, offset, length,
+      core_cut_write(point < CORE_CUT_POINTS, point, offset, length, 1, 0.0,
                      step == CORE_CUT_POINTS - 1);
     end
+
+    // Two and three short resets, each a separate reset of the core domain, all between the
+    // address phase and the cycle in which the core would carry the write out. A slower clk_ahb
+    // leaves room for three of them before a store write and for longer gaps.
+    for (int point = 0; point < 2 * CORE_BURST_POINTS; point++) begin
+      step = point % CORE_BURST_POINTS;
+      if (step == 0)
+        ahb_period_ns = (point == 0) ? AHB_PERIOD_NS : 3.0 * AHB_PERIOD_NS;
+      if (step == 0 || step == CORE_BURST_POINTS / 2)
+        repeat (2) @(posedge clk_ahb);
+      offset = 0.15 + 0.45 * (step % (CORE_BURST_POINTS / 2));
+      length = core_period_ns * (1.0 + 0.25 * (step % 5));
+      gap = core_period_ns * ((point < CORE_BURST_POINTS) ? 3.2 : 6.0 + step % 3);
+      core_cut_write(step < CORE_BURST_POINTS / 2, 2 * CORE_CUT_POINTS + point, offset, length,
+                     2 + (step % 2), gap, 1'b0);
+    end
+    ahb_period_ns = AHB_PERIOD_NS;
+    repeat (2) @(posedge clk_ahb);
     small_frame();
   endtask
 
@@ -2724,7 +2765,7 @@ module nylon_dwc_tb;
     case (test_name)
       "workload": watchdog_cycles = 49000;
       "coeff", "groups", "reset_ahb", "reset_ahb_start": watchdog_cycles = 80000;
-      "reset_core", "reset_core_request": watchdog_cycles = 160000;
+      "reset_core", "reset_core_request": watchdog_cycles = 220000;
       default: watchdog_cycles = 40000;
     endcase
     #0.2;
