@@ -183,6 +183,8 @@ VIEWS = build/views
 VIEWS_WORK = $(VIEWS)-work
 NYLON_DWC_BUMPS = $(NYLON_DWC_WORK)/bumps.csv
 VIEWS_CORNERS = SS FF TT
+VIEWS_SDC_MODES = func shift
+VIEWS_SDC_CORNERS = SS FF
 
 .PHONY: views-only nylon_dwc-views
 
@@ -225,13 +227,27 @@ views-only: nylon_dwc-views
 	for corner in SS FF; do cp $(TOP_SIGNOFF)/parasitics/$$corner.spef $(VIEWS)/nylon_dwc_$$corner.spef || exit 1; done
 	cp $(NYLON_DWC_BUMPS) $(VIEWS)/bumps.csv
 
-	# Constraints by mode
-	for level in nylon_dwc dwc_part; do \
-	  for mode in func shift; do \
-	    { echo "# $$level, $$mode mode: constraints/$$level.sdc with SIGNOFF_MODE set, written by make views"; \
-	      echo "set ::env(SIGNOFF_MODE) $$mode"; cat constraints/$$level.sdc; } > $(VIEWS)/$${level}_$$mode.sdc || exit 1; \
+	# Constraints by mode and corner
+	# The committed SDC needs sign-off's procedures and the loaded design, so the views take the
+	# constraints as sign-off read them, with every number resolved, written again in ps and fF.
+	rm -f $(VIEWS)/*.sdc
+	mkdir -p $(VIEWS_WORK)/sdc
+	for entry in nylon_dwc:$(TOP_SIGNOFF) dwc_part:$(PART_SIGNOFF); do \
+	  level=$${entry%%:*}; \
+	  for mode in $(VIEWS_SDC_MODES); do \
+	    for corner in $(VIEWS_SDC_CORNERS); do \
+	      effective=$${entry#*:}/timing/$$mode/$$corner/effective.sdc; name=$${level}_$${mode}_$$corner; \
+	      test -s $$effective || { echo "$$effective was not written"; exit 1; }; \
+	      printf 'set argv {write %s %s %s %s %s}\nsource {%s}\n' $$level $$corner $$effective $(VIEWS) \
+	        $(VIEWS_WORK)/sdc/$$name.sdc $(CURDIR)/scripts/sdc_view.tcl > $(VIEWS_WORK)/sdc/$$name.tcl; \
+	      sta -no_init -no_splash -threads 1 -exit $(VIEWS_WORK)/sdc/$$name.tcl > $(VIEWS_WORK)/sdc/$$name.log 2>&1; \
+	      grep -q '^SDC VIEW WRITTEN' $(VIEWS_WORK)/sdc/$$name.log || { tail -3 $(VIEWS_WORK)/sdc/$$name.log; exit 1; }; \
+	      { echo "# $$level, $$mode mode, $$corner, in ps and fF: the constraints as sign-off read them, written by make views"; \
+	        cat $(VIEWS_WORK)/sdc/$$name.sdc; } > $(VIEWS)/$$name.sdc || exit 1; \
+	    done; \
 	  done; \
 	done
+	$(MAKE) --no-print-directory check-sdc-views
 
 	# Peak-workload IR, per copy, and its drop maps
 	python3 scripts/ir_total.py $(IR_PART_REPORT) $(IR_TOP_REPORT) | tee $(VIEWS)/reports/ir_peak.txt; test $${PIPESTATUS[0]} -eq 0

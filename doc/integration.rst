@@ -45,8 +45,15 @@ at the same commit. The views are not committed; ``make views`` rebuilds them.
    * - ``nylon_dwc_SS.spef``, ``nylon_dwc_FF.spef``, ``dwc_part_SS.spef``, ``dwc_part_FF.spef``
      - Sign-off's parasitics at both extraction corners. ASAP7 has one set of extraction rules, so
        the two files of a level are equal.
-   * - ``nylon_dwc_func.sdc``, ``nylon_dwc_shift.sdc``, ``dwc_part_func.sdc``, ``dwc_part_shift.sdc``
-     - The committed constraints with ``SIGNOFF_MODE`` set to the mode.
+   * - ``LEVEL_MODE_CORNER.sdc``, for ``nylon_dwc`` and ``dwc_part``, modes ``func`` and
+       ``shift``, corners ``SS`` and ``FF``
+     - The constraints as sign-off read them in that mode and corner, as plain SDC in ps and fF,
+       the units of the kit's Liberty. Sign-off writes them in ns
+       (``timing/MODE/CORNER/effective.sdc`` of each level's sign-off run), so ``make views``
+       reads each into OpenSTA in ns and writes it again. Port delays, their reference pins and
+       the crossing bounds appear as numbers and object names, so a view holds for the
+       signed-off layout of its level only. The committed ``constraints/*.sdc`` stay the source,
+       and they need sign-off's procedures and a loaded design.
    * - ``bumps.csv``
      - The bump map as rebuilt (committed as ``signoff/nylon_dwc_bumps.csv``): one row per bump
        with its net, centre and pad size.
@@ -71,6 +78,11 @@ flat timing agreed within 1.3 ps on paths into a copy; paths out of a copy read 
 the models where a copy drives a long link, since the model drives it as a lumped load
 (``runs/model_arcs.rst``). Each output has one clock-to-output arc, from its longest path. Hold at the block's
 outputs must therefore be checked against the shortest paths, which only the routed top gives.
+
+``make views`` ends with ``make check-sdc-views``, which reads every SDC view into OpenSTA on the
+views' netlist and the Liberty of its corner. It fails on a command that is not SDC, a variable,
+an object query other than ``list``, ``get_*`` and ``all_*``, any warning while the view is read,
+or a clock period outside 500 to 100,000 ps (a view left in ns).
 
 ``make check-views`` reads each model back into OpenSTA as a black box in a wrapper with the
 top's ports. The wrapper gets the SDC's clocks, drivers, loads and port delays, with each delay

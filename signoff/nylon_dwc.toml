@@ -15,6 +15,10 @@ synth = "build/nylon_dwc/results/asap7/nylon_dwc/base/1_2_yosys.v"
 odb = "build/nylon_dwc/results/asap7/nylon_dwc/$variant/6_final.odb"
 gds = "build/nylon_dwc/results/asap7/nylon_dwc/$variant/6_final.gds"
 
+# the closing ECO only sizes, buffers and reroutes the routed layout
+[frozen]
+start = "build/nylon_dwc/results/asap7/nylon_dwc/base/6_final.odb"
+keep = ["logic", "pins", "outline"]
 
 [[mode]]
 name = "func"
@@ -66,8 +70,8 @@ reason = "an address phase is taken on HTRANS[1] alone, since the slave treats S
 # crossings between clk_ahb and clk_core, as the plan lists them under clocks, resets and crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.cmd_req", "u_ahb.done_ack", "u_ctrl.busy", "u_ctrl.cmd_ack", "u_ctrl.done_req", "u_ctrl.format_err", "u_store.active"]
-reason = "the four-phase requests and acknowledges and the core's status levels, each through a two-flop dwc_sync"
+from = ["u_ahb.cmd_req", "u_ahb.cmd_pending", "u_ahb.done_ack", "u_ctrl.busy", "u_ctrl.cmd_ack", "u_ctrl.done_req", "u_ctrl.format_err", "u_store.active"]
+reason = "the four-phase requests and acknowledges, the request's pending flag and the core's status levels, each through a two-flop dwc_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -172,4 +176,12 @@ build = "python3 tests/faults/model_output_fast.py"
 command = "make check-views VIEWS_CHECK_CORNERS=SS:slow"
 says = "port checks differ by more than 6 ps, first m_axis_tvalid setup"
 needs = ["build/nylon_dwc/results/asap7/nylon_dwc/eco/6_final.odb", "build/signed/nylon_dwc/parasitics/SS.spef"]
+release = true
+
+[[fault]]
+name = "sdc_view_sourced"
+build = "sh tests/faults/sdc_view_sourced.sh build/views/nylon_dwc_func_SS.sdc"
+command = "make check-sdc-views"
+says = "SDC VIEW FAIL: build/views/nylon_dwc_func_SS.sdc line 1: set is not an SDC command"
+needs = ["build/views/*.sdc", "build/views/nylon_dwc.v", "build/views/dwc_part.v", "build/views/dwc_part_slow.lib", "build/views/dwc_part_fast.lib"]
 release = true

@@ -14,7 +14,7 @@ PART_FINAL ?= $(PART_RESULTS)/6_final.v
 TOP_FINAL ?= $(TOP_RESULTS)/6_final.v
 MACRO_MODELS ?= $(CHECKS_ROOT)/tb/macros/fakeram_256x128.v $(CHECKS_ROOT)/tb/macros/fakeregfile_128x64.v
 
-.PHONY: check-scan check-xprop check-flat check-slvt check-ir check-ir-fails check-latency check-power check-views check-views-drivers
+.PHONY: check-scan check-xprop check-flat check-slvt check-ir check-ir-fails check-latency check-power check-views check-views-drivers check-sdc-views
 
 # Cell models
 # The kit's Verilog models are RVT only, so the LVT and SLVT cells get renamed copies here. Their
@@ -164,3 +164,26 @@ check-views-drivers:
 	! $(MAKE) --no-print-directory check-views VIEWS_CHECK_MODELS=$(VIEWS_DRIVERS) VIEWS_CHECK_CORNERS=SS:slow \
 	  > $(VIEWS_DRIVERS)/check.log 2>&1 || { cat $(VIEWS_DRIVERS)/check.log; exit 1; }
 	sed -n '/^corner/,/^VIEWS/p' $(VIEWS_DRIVERS)/check.log
+
+# Every SDC view read in plain OpenSTA on the views' netlist and Liberty of its corner, after a
+# check that each command is SDC. A warning fails it too, since an object that the view names and
+# the netlist lacks is only a warning there, and so does a clock period that is not in ps.
+SDC_VIEWS_WORK = $(CHECKS_WORK)/sdc-views
+
+check-sdc-views:
+	mkdir -p $(SDC_VIEWS_WORK)
+	@failed=0; count=0; \
+	for sdc in $(VIEWS)/*.sdc; do \
+	  [ -f $$sdc ] || continue; \
+	  name=$$(basename $$sdc .sdc); corner=$${name##*_}; level=$${name%_*_*}; \
+	  log=$(SDC_VIEWS_WORK)/$$name.log; count=$$((count + 1)); \
+	  printf 'set argv {check %s %s %s %s}\nsource {%s}\n' $$level $$corner $$sdc $(VIEWS) \
+	    $(CHECKS_ROOT)/scripts/sdc_view.tcl > $(SDC_VIEWS_WORK)/$$name.tcl; \
+	  sta -no_init -no_splash -threads 1 -exit $(SDC_VIEWS_WORK)/$$name.tcl > $$log 2>&1 || failed=1; \
+	  if sed -n '/^SDC VIEW READ/,$$p' $$log | grep -E '^(Warning|Error)' | head -3 | grep .; then \
+	    echo "SDC VIEW FAIL: $$name reads with warnings, see $$log"; failed=1; \
+	  elif grep -q '^SDC VIEW PASS' $$log; then grep '^SDC VIEW PASS' $$log; \
+	  else grep '^SDC VIEW FAIL' $$log || echo "SDC VIEW FAIL: $$name, see $$log"; failed=1; fi; \
+	done; \
+	[ $$count -gt 0 ] || { echo "SDC VIEW FAIL: no SDC view in $(VIEWS)"; failed=1; }; \
+	exit $$failed
