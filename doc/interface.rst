@@ -29,9 +29,10 @@ Clocks and resets
      - in
      - AHB domain reset, active low, handled in the same way on ``clk_ahb``.
 
-Both clocks must run while their reset is asserted. A domain is *in reset* from the assertion of
-its reset port until the second rising edge of its clock after the port is released. The two
-resets are independent, and each may be asserted at any time while the other domain runs (see
+``clk_ahb`` may run at any frequency up to 297 MHz, in any phase to ``clk_core``. Both clocks must
+run while their reset is asserted. A domain is *in reset* from the assertion of its reset port up
+to and including the second rising edge of its clock after the port is released. The two resets
+are independent, and each may be asserted at any time while the other domain runs (see
 `Reset of one domain`_).
 
 Activation stream (``s_axis``)
@@ -105,8 +106,8 @@ engine accepts any division of a row into tokens. Malformed tokens have these ou
        low on one that does).
      - The position counted from W and H decides. ``STATUS.FORMAT_ERR`` is set.
    * - A token for a quad that has received all G planes of the frame.
-     - It is held in the input register, and ``s_axis_tready`` stays low, until the next frame
-       starts. It then counts as the first token of that frame.
+     - The parser's two-entry input buffer takes up to two such tokens, and ``s_axis_tready``
+       stays low until the next frame starts. They then count as the first tokens of that frame.
 
 Frame order
 ~~~~~~~~~~~
@@ -120,10 +121,12 @@ it may stall forever, and only ``rst_core_n`` recovers.
 ``s_axis_tlast`` is set on the last token of each quad's plane, so a plane carries four beats with
 TLAST.
 
-Tokens are accepted only while a frame runs. ``s_axis_tready`` comes from a register and never
-depends on the stream inputs of the same cycle. The one exception is ``rst_core_n``, whose
-assertion forces it low at once, between clock edges (``m_axis_tvalid`` likewise). After the START write completes, a sender may present
-the frame's first token at once.
+A frame runs from the cycle in which the core takes its START, before the START write
+completes, until its last result token is taken. Tokens are accepted only while a frame runs.
+``s_axis_tready`` comes from a register and never depends on the stream inputs of the same cycle.
+The one exception is ``rst_core_n``, whose assertion forces it low at once, between clock edges
+(``m_axis_tvalid`` likewise). After the START write completes, a sender may present the frame's
+first token at once.
 
 Result stream (``m_axis``)
 --------------------------
@@ -209,7 +212,8 @@ AHB-Lite slave
      - Low to insert wait states in this slave's data phase.
    * - ``ahb_hrdata[31:0]``
      - out
-     - Read data, valid in the last cycle of a read data phase. Zero otherwise.
+     - Read data, valid in the last cycle of a read data phase. Zero otherwise, from the first
+       rising edge of ``clk_ahb`` after ``rst_ahb_n`` is asserted.
    * - ``ahb_hresp``
      - out
      - ERROR (1) or OKAY (0). ERROR takes the usual two cycles, the first with ``ahb_hreadyout``
@@ -279,7 +283,9 @@ by all entries. A write to offset 12 of channel *c* sends ``{hwdata, hold8, hold
 entry *c* of the load store. Software therefore writes the four words of an entry in the order 0,
 4, 8, 12. The offset-12 write holds ``ahb_hreadyout`` low until the core domain has written the
 entry, then completes with OKAY. It completes with ERROR, and the entry is not written, if the
-core domain is in reset or enters reset before writing it.
+core domain is in reset at its address phase or a core reset begins after its address phase and
+before the entry is written, however short that reset is. The cycles around a core reset in which
+either answer can come are given in `Reset of one domain`_.
 
 Starting a frame
 ~~~~~~~~~~~~~~~~
@@ -287,17 +293,19 @@ Starting a frame
 Writing 1 to ``CTRL.START``:
 
 * If ``STATUS.BUSY`` is set, or W, H or G is out of range, the write gets ERROR and nothing starts.
-  ``CTRL.IRQ_EN`` is then unchanged.
 * Otherwise the write holds ``ahb_hreadyout`` low until the core domain has taken the start. The
   core swaps the stores (the load store becomes active, and ``STATUS.ACTIVE`` follows), copies W,
   H and G, clears FORMAT_ERR and sets BUSY. The write then completes with OKAY.
-* As for a store write, it gets ERROR if the core domain is in reset or enters reset first.
+* As for a store write, it gets ERROR and nothing starts if the core domain is in reset at its
+  address phase or a core reset begins before the core takes the start, however short the reset.
+
+Every START write that gets ERROR leaves ``CTRL.IRQ_EN`` unchanged.
 
 ``STATUS.BUSY`` is set from the completion of the START write until the core has sent the frame's
 last token and the AHB side has seen it. ``IRQ.DONE`` is set in the same cycle in which BUSY
-clears. Every frame that ends sets DONE exactly once, also when the AHB domain is reset around its
-end, and the order between a frame's end and an AHB access is the order of the AHB cycles in which
-they are seen.
+clears. Apart from a core reset at the end of a frame (see `Reset of one domain`_), every frame
+that ends sets DONE exactly once, also when the AHB domain is reset around its end, and the order
+between a frame's end and an AHB access is the order of the AHB cycles in which they are seen.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -331,19 +339,30 @@ Reset of one domain
 **Core domain alone** (``rst_core_n``). Every frame in progress is abandoned. Partitions, parser,
 skew buffer, encoder and the active store selection (ACTIVE back to 0) are reset. Store contents
 are kept. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the assertion of ``rst_core_n``
-until the domain leaves reset. On the AHB side, ``STATUS.CORE_RESET`` is set, BUSY is cleared
-without setting DONE, and a store write or START that is waiting for the core, or that arrives while
-CORE_RESET is set, gets ERROR. AHB registers keep their values. The first request after the core
-leaves reset works normally.
+until the domain leaves reset. On the AHB side, ``STATUS.CORE_RESET`` is set and BUSY is cleared
+without setting DONE. A core reset that comes after a frame's last result token has been taken,
+but before BUSY has cleared, may therefore leave DONE unset. AHB registers keep their values.
+
+A store write or START gets ERROR, and is not carried out, if the core domain is in reset at its
+address phase or a core reset begins after its address phase and before the core carries it out.
+This holds for any number of resets of any length, also one too short for CORE_RESET to show.
+CORE_RESET reaches the AHB side through a synchronizer and clears at the second or third
+``clk_ahb`` edge after the domain leaves reset. A request whose address phase comes after the
+domain has left reset but before CORE_RESET has cleared may get either answer, and ERROR then
+means that it was not carried out. A request whose address phase follows a ``STATUS`` read that
+shows CORE_RESET clear works normally, unless the core domain is reset after that read.
 
 **AHB domain alone** (``rst_ahb_n``). Registers return to their reset values, and the holding
 registers are cleared. ``irq`` is low. A running frame carries on with the geometry and store that
 it started with, and its end sets ``IRQ.DONE`` as usual. A frame end that the AHB side had
 acknowledged before the reset does not set DONE again after it, and one that meets the reset sets
-DONE once afterwards. ``STATUS.BUSY`` and ``STATUS.ACTIVE`` show the core's state. During the assertion of ``rst_ahb_n``, ``ahb_hreadyout`` is high, as the
-AHB-Lite protocol requires. An address phase that selects this slave while the domain is still in
-reset (in the cycles after ``rst_ahb_n`` rises) is held with ``ahb_hreadyout`` low until the domain
-leaves reset, and then gets ERROR. It has no other effect.
+DONE once afterwards. ``STATUS.BUSY``, ACTIVE, FORMAT_ERR and CORE_RESET show the core's state.
+A store write or START whose data phase ``rst_ahb_n`` cuts may or may not be carried out. A
+``STATUS`` read whose address phase comes three ``clk_ahb`` cycles or more after the domain
+leaves reset shows in BUSY whether a frame runs. During the assertion of ``rst_ahb_n``,
+``ahb_hreadyout`` is high, as the AHB-Lite protocol requires. An address phase that selects this
+slave while the domain is still in reset (in the cycles after ``rst_ahb_n`` rises) is held with
+``ahb_hreadyout`` low until the domain leaves reset, and then gets ERROR. It has no other effect.
 
 Test ports
 ----------

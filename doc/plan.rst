@@ -333,8 +333,8 @@ Crossings:
      - Scheme
    * - Request and its payload
      - AHB to core
-     - Four-phase handshake. The request passes a ``dwc_sync``, and the payload is held from before
-       the request rises until the acknowledge is seen.
+     - Four-phase handshake. The request and its pending flag each pass a ``dwc_sync``, and the
+       payload is held from before the request rises until the acknowledge is seen.
    * - Acknowledge, refused flag
      - core to AHB
      - ``dwc_sync`` on the acknowledge. The refused flag is held while the acknowledge is high.
@@ -348,12 +348,25 @@ Crossings:
 Each side returns to idle after a reset of the other. The synchronizers of the crossings have no
 reset, so each side always sees the other's true level. The acknowledge and refused flags keep
 their value through a core reset. After a core reset the core side refuses a request that it
-finds raised, until the request falls, so a request is never carried out twice. The AHB side
-keeps its request raised until the core answers, and answers ERROR by itself only after four AHB
-cycles of CORE_RESET. Four AHB cycles (13.5 ns) are more than the request's round trip through
-the synchronizers, so an ERROR always means that the entry was not written or the frame did not
-start. A reset of the AHB side drops its command request, and the core side sees it fall as in a
-normal handshake.
+finds raised, until the request falls, so a request is never carried out twice. A request that
+finds CORE_RESET set when it would be raised gets ERROR at once, without a request to the core.
+Once raised, the request stays up until the core answers, and the AHB side answers ERROR by
+itself after four AHB cycles of CORE_RESET. Four AHB cycles (13.5 ns) are more than the request's
+round trip through the synchronizers, so an ERROR always means that the entry was not written or
+the frame did not start. A reset of the AHB side drops its command request, and the core side
+sees it fall as in a normal handshake.
+
+A core reset can be too short for CORE_RESET to show it, and the request rises one or two AHB
+cycles after its address phase, so the AHB side also raises a pending flag (``cmd_pending``) at the
+address phase of a store write to offset 12 or a write to CTRL, and drops it when the write is
+answered. After a reset the core refuses requests until the request and the pending flag have
+both been low for three core cycles. The three samples cover an address phase taken up to the
+last edge of the reset, since the flag passes two synchronizer stages, and the flag stays high
+through any number of later resets until the write is answered. A core reset that falls between
+a write's address phase and the core's answer therefore always makes the core refuse it.
+
+The AHB side's BUSY flag is also set on a rise of the core's busy as seen in the AHB domain, so
+that a START which the core takes while an AHB reset cuts the write still shows as BUSY.
 
 The AHB side's frame-done acknowledge is kept through an AHB reset and falls only with the core's
 request. It is never raised during the reset. A frame end acknowledged before the reset therefore
@@ -515,6 +528,13 @@ change needs a reason from a report, a review or a failing test. Changes since:
   +4 around the acknowledge and counts one DONE set per frame. It passed before the change as
   well, since RTL simulation does not model the late resolution, so the reason is the review's.
   The bench, coverage and mutants passed on the change.
+* c25c357, ``dwc_ahb_slave`` and ``dwc_core_ctrl``: the pending flag of a store write or START,
+  and the busy view set on a rise of the core's busy (`Clocks, resets and crossings`_). Reason:
+  two failing tests. A core reset shorter than an AHB cycle, after the address phase of a START
+  or a store write, let the write be carried out after the reset with OKAY (``+test=reset_core``
+  failed with STATUS 00000003 and ``s_axis`` beats taken after the reset). An AHB reset two AHB
+  cycles after a START's address phase left BUSY clear while the frame ran
+  (``+test=reset_ahb`` failed with STATUS 00000000). Both runs pass on the change.
 
 .. list-table::
    :header-rows: 1

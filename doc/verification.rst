@@ -153,16 +153,29 @@ Each run is one plusargs entry. The bench runs from the repository root, with
      - ``rst_core_n`` alone, a third of the way through a frame, with a store write waiting for
        the core. During the reset: ``STATUS``, a store write and a START (both ERROR), register
        writes, and the next frame's tokens presented. A store write as the core leaves reset,
-       then the next frame from the kept store, then a frame from the other store without the
-       refused entry. Finally a START that meets a core reset.
+       then the next frame from the kept store, which shows whether the entry was written, then
+       a frame from the other store without the refused entry. Finally a START that meets a core
+       reset. The run then sweeps a short core reset (one to three core cycles) and a long one
+       (3.5 to 6) over 36 offsets from 0.1 to 13.05 ns after the address phase of a START and of a
+       store write. A write that gets ERROR must have had no effect. One that gets OKAY after a
+       reset that began after its address phase must have been carried out before that reset, so
+       no frame runs after it, and the entry is found in the store that was the load store at the
+       address phase (each point writes a marker entry and reads both stores through two frames).
+       Every point moves ``clk_core`` by 0.382 of a cycle, since at the default 4:1 ratio the two
+       clocks would keep one phase. Then 32 points with two or three short resets after the
+       address phase, half of them with ``clk_ahb`` at a third of its frequency.
      - none
      - R6, R7
    * - ``+test=reset_ahb``
      - ``rst_ahb_n`` alone, four times during a frame. Address phases on the first and second
        edge after ``rst_ahb_n`` rises (ERROR, no effect) and on the third (OKAY), register reset
-       values, cleared holding registers, and a reset that meets a waiting store write. The frame
+       values, cleared holding registers, and a reset that meets a waiting store write (the bench
+       writes that entry again before it is used, and every other entry must be intact). The frame
        carries on, sets DONE, and the next frame reads the store loaded across the resets. The
-       run then places resets at a frame end, as described below.
+       run then places resets at a frame end, as described below, and finally sweeps an AHB reset
+       over 62 points from 1 to 4 AHB cycles after the address phase of a START, with
+       ``m_axis_tready`` low. After the reset, BUSY must read 1 exactly when the frame runs, until
+       its end.
      - none
      - R6, R7, R16
    * - ``+test=ahb``
@@ -327,21 +340,12 @@ Reading of the specification
 
 Where the specification leaves a detail open, the bench takes the reading below.
 
-* A domain is in reset up to and including the second rising edge after its reset port is
-  released. An AHB address phase sampled on that edge must get ERROR, and one sampled on the next
-  edge is the first access after the reset and must complete normally.
-* The parser may accept up to two beats past the tokens of the running frame (the two entries of
-  its skid buffer), and none once the frame has ended.
 * A ``STATUS`` read that meets a frame end is checked in a form that holds whether read data are
   taken in the address or the data phase: a read that shows BUSY clear must end after DONE is
   set, and one that shows BUSY set must start before DONE is set.
 * ``irq`` is taken as a combinational function of ``IRQ.DONE`` and ``CTRL.IRQ_EN``, with one
   cycle of slack after a write to ``CTRL``.
 * ``ahb_hrdata`` in the last cycle of a read that gets ERROR is not checked.
-* A store write whose address phase comes as the core leaves reset may get either answer, but
-  ERROR must mean that the entry was not written. A later frame reads the entry.
-* The outcome of a store write that meets an AHB reset is not specified. The bench writes that
-  entry again before it is used, and every other entry must be intact.
 * An AHB reset near the acknowledge of a frame end must not set DONE a second time. The bench
   expects exactly one set per frame (see `AHB reset at a frame end`_).
 
@@ -420,12 +424,11 @@ fixed draw of 30 for each level, so they change only when the RTL does.
      - at least 70%
 
 The points not reached are the ``default`` arms of the AHB slave's and the gather's state
-machines, which no reachable state takes, the bypass of ``dwc_reset_sync`` (``test_mode`` is 0 in
-functional mode), and the ERROR that the AHB slave gives when the core refuses a request. The
-core refuses only a request left raised across its own reset, or a START that meets a frame still
-running in the core, and no run lands a request in the few cycles in which either can happen.
+machines, which no reachable state takes, and the bypass of ``dwc_reset_sync`` (``test_mode`` is
+0 in functional mode). The core-reset sweep of ``+test=reset_core`` reaches the ERROR that the AHB
+slave gives when the core refuses a request.
 
-Four survivors remain, and we know of no test at the ports that can catch any of them:
+Three survivors remain, and we know of no test at the ports that can catch any of them:
 
 * ``'~rst_n'`` stuck at 1 in ``dwc_clock_gate`` (top, the gate of ``u_part1``'s second row
   decoder) keeps that gate open in every cycle. While neither ``load`` nor ``busy`` is set,
@@ -434,10 +437,6 @@ Four survivors remain, and we know of no test at the ports that can catch any of
   was not run with and without the mutant as the gather's survivor below was.
 * ``u_store.u_store0.enable`` stuck at 1 (top) only reads the idle coefficient store in cycles
   whose read data nobody uses. It changes the macro's power, not its outputs.
-* ``u_core_reset.stage2`` without its asynchronous reset (top) takes the synchronized reset low at
-  the first clock edge after ``rst_core_n`` falls instead of at once. Every flop that it resets is
-  synchronous, and the stream ready and valid are gated by the raw reset port, so the ports see
-  the same cycles either way.
 * ``u_gather.lane_more_than_two[3]`` inverted (partition, in ``lanes_two_more``). This bit only
   chooses which block the gather reads in a loop cycle that does not advance, ``target_one`` or
   ``target_two``. Both blocks have been read before in the row, and a bank in the window is never
