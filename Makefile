@@ -158,14 +158,17 @@ NYLON_DWC_FINAL = $(NYLON_DWC_WORK)/results/asap7/nylon_dwc/eco
 nylon_dwc-eco:
 	$(MAKE) nylon_dwc-eco-round NYLON_DWC_VARIANT=eco NYLON_DWC_ECO_FROM=base
 	$(MAKE) nylon_dwc-eco-round NYLON_DWC_VARIANT=eco NYLON_DWC_ECO_FROM=eco \
-	  NYLON_DWC_ECO_OUT=build/nylon_dwc/eco_round2_signoff
+	  NYLON_DWC_ECO_OUT=build/nylon_dwc/eco_round2_signoff NYLON_DWC_ECO_ESTIMATE=placement
 
 NYLON_DWC_ECO_RUN = $(NYLON_DWC_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
 	ECO_SOURCE=$(NYLON_DWC_WORK)/results/asap7/nylon_dwc/$(NYLON_DWC_ECO_FROM) \
 	ECO_SPEF=$(abspath $(NYLON_DWC_ECO_OUT)/parasitics) \
 	ECO_ROUTE_LAYERS_TCL=$(abspath flow/nylon_dwc/fastroute.tcl) \
 	ECO_PRE_PLACE_TCL=$(abspath flow/nylon_dwc/pre_detail_place.tcl) ECO_PADDING_SITES=0 \
-	ECO_PRE_DETAIL_ROUTE_TCL=$(abspath flow/nylon_dwc/pre_detail_route.tcl) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8
+	ECO_PRE_DETAIL_ROUTE_TCL=$(abspath flow/nylon_dwc/pre_detail_route.tcl) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 \
+	ECO_ESTIMATE=$(NYLON_DWC_ECO_ESTIMATE)
+
+NYLON_DWC_ECO_ESTIMATE ?= global_routing
 
 NYLON_DWC_ECO_OUT ?= build/nylon_dwc/$(NYLON_DWC_VARIANT)_signoff
 

@@ -350,7 +350,8 @@ CORE_RESET reaches the AHB side through a synchronizer and clears at the second 
 ``clk_ahb`` edge after the domain leaves reset. A request whose address phase comes after the
 domain has left reset but before CORE_RESET has cleared may get either answer, and ERROR then
 means that it was not carried out. A request whose address phase follows a ``STATUS`` read that
-shows CORE_RESET clear works normally, unless the core domain is reset after that read.
+shows CORE_RESET clear works normally, provided that no core reset has begun since three
+``clk_ahb`` cycles before that read.
 
 **AHB domain alone** (``rst_ahb_n``). Registers return to their reset values, and the holding
 registers are cleared. ``irq`` is low. A running frame carries on with the geometry and store that

@@ -52,17 +52,26 @@ global_route -start_incremental
 # SPEF, and the resizer then times it without wires (EST-0027). Every net is first estimated from
 # its global route and the SPEF read again over it, so that untouched nets keep sign-off's
 # parasitics and changed or new nets get their global route's.
-tee -variable estimate_log {estimate_parasitics -global_routing}
 # A second round reads global routes that the first round left in the database, and a cell that the
-# first round resized can keep its old route: in the clean run of 562f4d6 the top's second round
-# found no route to _18947_/C (EST-0026), and repair_design then stopped (RSZ-0074). Where a pin
-# has no global route, every net is estimated from placement instead, and sign-off's SPEF read over
-# it still gives the untouched nets their extracted parasitics.
+# first round resized or a net that it buffered can keep its old route: in the clean run of 562f4d6
+# the top's second round found no route to _18947_/C (EST-0026), and repair_design then stopped
+# (RSZ-0074). In the run of 19c1d19 the route of _00928_ reached 2 of its 3 pins with no EST-0026
+# at all, and repair_design stopped the same way. So a second round (ECO_ESTIMATE = placement)
+# estimates every net from placement, as does any round where a pin has no global route, and
+# sign-off's SPEF read over it still gives the untouched nets their extracted parasitics.
+set estimate global_routing
+if {[info exists ::env(ECO_ESTIMATE)]} {
+  set estimate $::env(ECO_ESTIMATE)
+}
+tee -variable estimate_log {estimate_parasitics -global_routing}
 set unrouted {}
 foreach {line pin} [regexp -all -inline {EST-0026\] Missing route to pin (\S+) in net} $estimate_log] {
   lappend unrouted $pin
 }
-if {[llength $unrouted]} {
+if {$estimate eq "placement"} {
+  puts "ECO: nets are estimated from placement"
+  estimate_parasitics -placement
+} elseif {[llength $unrouted]} {
   set unrouted [lsort -unique $unrouted]
   puts "ECO: [llength $unrouted] pins without a global route ([join $unrouted {, }]); nets are estimated from placement"
   estimate_parasitics -placement
