@@ -25,16 +25,16 @@ nylon_dwc,bench_dense_ideal_cycles_per_pixel,2.6654
 nylon_dwc,bench_sparse_ideal_pixels_per_cycle,1
 nylon_dwc,bench_sparse_pixels_per_cycle,0.9965
 nylon_dwc,bench_three_group_dense_cycles_per_pixel,2.3356
-nylon_dwc,cell_area_um2,2973.15
+nylon_dwc,cell_area_um2,2958.38
 nylon_dwc,core_area_um2,116503
 nylon_dwc,die_area_um2,117983
-nylon_dwc,excepted_endpoints,1256
+nylon_dwc,excepted_endpoints,1260
 nylon_dwc,exceptions,17
-nylon_dwc,hold_slack_ns,0.007686
+nylon_dwc,hold_slack_ns,0.008253
 nylon_dwc,max_delays_ns,0.84175
 nylon_dwc,period_ns,0.84175
-nylon_dwc,power_mw,167.742
-nylon_dwc,setup_slack_ns,0.013909
-nylon_dwc,synth_cells,16477
-nylon_dwc,timed_endpoints,15263
-nylon_dwc,wire_length_um,365303
+nylon_dwc,power_mw,167.79
+nylon_dwc,setup_slack_ns,0.012653
+nylon_dwc,synth_cells,16625
+nylon_dwc,timed_endpoints,15287
+nylon_dwc,wire_length_um,367023
