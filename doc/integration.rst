@@ -14,10 +14,12 @@ view is checked to exist, so a view that cannot be built stops ``make``. ``make 
 writes the same views without running sign-off first, from the folders named by
 ``DWC_PART_FINAL``, ``NYLON_DWC_FINAL``, ``PART_SIGNOFF`` and ``TOP_SIGNOFF``.
 
-The views that the figures below describe are those of release 1.0 (``runs/release_1_0.rst``,
-tag ``v1.0``). They were written by ``make views-only`` after ``make -j 2 signoff`` of commit
-ba73f03 from an empty build folder had given SIGNOFF PASS at both levels, in the same folder and
-at the same commit. The views are not committed; ``make views`` rebuilds them.
+The views that the figures below describe are those of release 1.1 (``runs/release_1_1.rst``).
+They were made in one build folder, empty at the start, in which the partition's flow, ECO stage
+and views ran at b4c2d3e (its inputs are the same at the later commits) and the top's flow at
+19c1d19 and 152457f. ``make views-only`` wrote them at 204f3ac, after both levels had given
+SIGNOFF PASS, the top in its ``signoff run --record`` run. The views are not committed, and
+``make views`` rebuilds them.
 
 .. list-table::
    :header-rows: 1
@@ -92,14 +94,13 @@ constrained port is compared at SS and FF. Input setup and hold and output setup
 within 6 ps. Output hold is printed only. ``make check-views-drivers`` writes a slow model with
 the port drivers in and passes only if ``check-views`` rejects it.
 
-Release 1.0 judged the views at 10 ps. Run on its views afterwards, ``check-views-drivers``
-failed, because the drivers' model read only 8.0 to 8.7 ps from the routed top (120 port checks
-over 6 ps, first ``ahb_hsel`` setup). Each port's buffer now stands at its pin, so the drivers
-add far less than the 25 ps they did before. The tolerance is now 6 ps, between the clean views'
-4.2 ps and the drivers' 8.0 ps. At 6 ps, on the same views, ``check-views`` passes at SS and FF,
-and ``check-views-drivers`` passes, since the drivers' model now fails.
+The tolerance of 6 ps lies between the largest difference of the clean views and that of the
+drivers' model, which read 8.0 to 8.7 ps off the routed top on the views of release 1.0. On the
+views of release 1.1, ``check-views`` passes at SS and FF. ``check-views-drivers`` passes because
+the drivers' model is refused, with 120 port checks over 6 ps (the first is ``ahb_hsel`` setup, at
+1350.9 ps on the layout and 1358.1 ps on the model).
 
-On the signed-off layouts of release 1.0 (commit ba73f03) the check gave:
+On the signed-off layouts of release 1.1 the check gave:
 
 .. list-table::
    :header-rows: 1
@@ -113,55 +114,55 @@ On the signed-off layouts of release 1.0 (commit ba73f03) the check gave:
      - Ports
    * - SS
      - input setup
-     - 103.5
-     - 103.1
-     - 2.9
+     - 102.1
+     - 101.4
+     - 3.1
      - 203
    * - SS
      - input hold
-     - 80.2
-     - 78.5
-     - -2.2
+     - 64.6
+     - 62.9
+     - -2.5
      - 203
    * - SS
      - output setup
-     - 270.0
-     - 273.9
-     - 4.2
+     - 282.2
+     - 286.1
+     - 4.3
      - 164
    * - SS
      - output hold
-     - 81.1
-     - 101.6
-     - 210.6 (not judged)
+     - 80.1
+     - 101.4
+     - 196.3 (not judged)
      - 164
    * - FF
      - input setup
-     - 231.2
-     - 231.2
-     - 2.6
+     - 232.4
+     - 232.4
+     - 2.5
      - 203
    * - FF
      - input hold
-     - 37.5
-     - 35.5
+     - 28.0
+     - 25.9
      - -2.2
      - 203
    * - FF
      - output setup
-     - 342.9
-     - 344.7
+     - 345.5
+     - 347.3
      - 2.0
      - 164
    * - FF
      - output hold
-     - 32.3
-     - 42.6
-     - 114.1 (not judged)
+     - 29.1
+     - 39.6
+     - 105.9 (not judged)
      - 164
 
 The largest input differences fell from 12.2 ps to 2.9 ps at SS once each port's buffer stood at
-its pin (``runs/port_buffers.rst``). The largest output hold difference is on ``ahb_hrdata[2]``,
+its pin (``runs/port_buffers.rst``). The largest output hold difference is on ``ahb_hrdata[6]``,
 whose read data mux has paths of very different length. The slow model written with the drivers
 in differed by up to 47 ps on ``ahb_hwdata`` on the layouts of f33ee0c and failed.
 
@@ -178,9 +179,8 @@ gives each copy. Every figure is taken at 1.25 times, and must stay under 3%. A 
 rail, copy or figure fails the check, and ``make check-ir-fails`` shows it failing on a case in
 ``tests/cases/ir_copy_over_limit`` with one copy over the limit.
 
-On the layouts of release 1.0 (commit ba73f03), with the runs ``test=workload`` at
-both levels (167.74 mW in all, 33.64 mW for each copy) and a supply of 0.7 V, the figures in
-percent of the supply were:
+On the layouts of release 1.1, with the runs ``test=workload`` at both levels (167.79 mW in all,
+33.64 mW for each copy) and a supply of 0.7 V, the figures in percent of the supply were:
 
 .. list-table::
    :header-rows: 1
@@ -194,10 +194,10 @@ percent of the supply were:
      - At 1.25 times (%)
    * - VDD
      - top logic
-     - 0.964
+     - 1.003
      -
-     - 0.964
-     - 1.204
+     - 1.003
+     - 1.254
    * - VDD
      - ``u_part0``
      - 0.801
@@ -208,7 +208,7 @@ percent of the supply were:
      - ``u_part1``
      - 0.760
      - 0.169
-     - 0.930
+     - 0.929
      - 1.162
    * - VDD
      - ``u_part2``
@@ -224,16 +224,16 @@ percent of the supply were:
      - 1.329
    * - VSS
      - top logic
-     - 1.133
+     - 1.121
      -
-     - 1.133
-     - 1.416
+     - 1.121
+     - 1.402
    * - VSS
      - ``u_part0``
-     - 0.675
+     - 0.676
      - 0.176
-     - 0.851
-     - 1.064
+     - 0.852
+     - 1.065
    * - VSS
      - ``u_part1``
      - 0.834
@@ -296,7 +296,7 @@ synchronizers inside the block, and can be asserted independently (``interface.r
 one domain"). The block has no clock output and no generated clock.
 
 Each clock enters at its pin on the south edge and drives one tree inside the block. The mean
-clock arrival at the port registers, from the pin, in the sign-off run of release 1.0:
+clock arrival at the port registers, from the pin, in the sign-off run of release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -307,9 +307,9 @@ clock arrival at the port registers, from the pin, in the sign-off run of releas
      - TT (ns)
      - FF (ns)
    * - ``clk_core``
-     - 0.471
-     - 0.364
-     - 0.304
+     - 0.489
+     - 0.381
+     - 0.319
    * - ``clk_ahb``
      - 0.113
      - 0.087
@@ -351,7 +351,7 @@ Known weaknesses
   and IR figure are estimates.
 - The top's timing models carry no OCV derate on their setup and hold arcs, and each output has
   one clock-to-output arc from its longest path: hold at the block's outputs reads up to
-  211 ps optimistic at SS in ``make check-views`` (``ahb_hrdata``, whose read data mux
+  196 ps optimistic at SS in ``make check-views`` (``ahb_hrdata``, whose read data mux
   has paths of very different length). Check output hold on the routed top's netlist and SPEF.
 - ASAP7 has one set of extraction rules, so each level's SS and FF parasitics are equal.
 - The scan ports have no buffer at the pin: ``scan_in[18]`` reaches its first cell over about

@@ -534,7 +534,8 @@ change needs a reason from a report, a review or a failing test. Changes since:
   or a store write, let the write be carried out after the reset with OKAY (``+test=reset_core``
   failed with STATUS 00000003 and ``s_axis`` beats taken after the reset). An AHB reset two AHB
   cycles after a START's address phase left BUSY clear while the frame ran
-  (``+test=reset_ahb`` failed with STATUS 00000000). Both runs pass on the change.
+  (``+test=reset_ahb`` failed with STATUS 00000000). Both runs pass on the change, and so do
+  coverage and mutants (top 93.3%, 28 of 30, in the sign-off of ``runs/release_1_1.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -378,8 +378,8 @@ assertions off. With them on, the latency assertion in ``dwc_part`` failed at th
 Coverage and mutants
 --------------------
 
-The figures below are from the sign-off runs of release 1.0 (commit ba73f03,
-``runs/release_1_0.rst``), which ran the twelve runs above with no exclusion. The mutants are a
+The figures below are from the sign-off runs of release 1.1 (``runs/release_1_1.rst``; the
+top's at 152457f, the partition's at 19c1d19), which ran the twelve runs above with no exclusion. The mutants are a
 fixed draw of 30 for each level, so they change only when the RTL does.
 
 .. list-table::
@@ -392,11 +392,11 @@ fixed draw of 30 for each level, so they change only when the RTL does.
      - Bar
    * - Lines
      - ``nylon_dwc``
-     - 99.42% (859 of 864)
+     - 99.43% (873 of 878)
      - at least 90%
    * - Branches
      - ``nylon_dwc``
-     - 99.01% (402 of 406)
+     - 99.26% (404 of 407)
      - at least 90%
    * - Lines
      - ``dwc_part``
@@ -408,7 +408,7 @@ fixed draw of 30 for each level, so they change only when the RTL does.
      - at least 90%
    * - Mutants, all modules
      - ``nylon_dwc``
-     - 90.0% (27 of 30)
+     - 93.3% (28 of 30)
      - at least 85%
    * - Mutants, control logic
      - ``nylon_dwc``
@@ -547,6 +547,16 @@ its power with the peak workload's. ``make check-slvt`` counts the SLVT cells of
 netlist, and ``make check-latency`` runs the bench's runs with the latency monitor bound in and
 reports the worst sparse-window latency.
 
+``make check-sdc-views`` reads every SDC view that ``make views`` wrote into OpenSTA, on the
+views' netlist and the Liberty of the view's corner, after checking that every command is SDC,
+that no variable is read and that every object query is ``list``, ``get_*`` or ``all_*``. It
+fails on any warning while the view is read, since a name that the netlist lacks is only a
+warning there, and on a clock period outside 500 to 100,000 ps, which catches a view left in
+sign-off's ns. On the partition's effective SDC of its routed base layout, before the first run
+of ``make views``, the four rewritten views passed, sign-off's own ns file failed (``clk_core has
+a period of 0.841750 ps``), the former view failed (``line 1: set is not an SDC command``), and a
+view with a ``set_false_path`` to a missing port failed on its two warnings.
+
 The figures of these checks on the final layouts stand in the README, and their misses in
 ``signoff/pending``.
 
@@ -659,6 +669,14 @@ command was also run on the undamaged copy.
        ps, model 604.0 ps``. Clean: VIEWS PASS, 734 port checks within 10 ps. At the tolerance of
        6 ps, on release 1.0's views: ``1 port checks differ by more than 6 ps, first
        m_axis_tvalid setup: layout 270.0 ps, model 595.0 ps``; clean, VIEWS PASS within 6 ps.
+
+   * - ``make check-sdc-views``
+     - ``nylon_dwc``
+     - The top's func SS view is put back in its former form, the committed SDC behind a line
+       that sets ``SIGNOFF_MODE`` (``sdc_view_sourced.sh``).
+     - Fails: ``SDC VIEW FAIL: build/views/nylon_dwc_func_SS.sdc line 1: set is not an SDC
+       command``, while the other seven views pass. Clean: SDC VIEW PASS for the eight views. Run
+       by hand on a copy of release 1.1's views.
 
 The flat timing and view faults run one corner, and the latency fault the sparse run only, to keep
 the release run short. The damage is made where that run reads it.
