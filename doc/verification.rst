@@ -346,8 +346,6 @@ Where the specification leaves a detail open, the bench takes the reading below.
 * ``irq`` is taken as a combinational function of ``IRQ.DONE`` and ``CTRL.IRQ_EN``, with one
   cycle of slack after a write to ``CTRL``.
 * ``ahb_hrdata`` in the last cycle of a read that gets ERROR is not checked.
-* An AHB reset near the acknowledge of a frame end must not set DONE a second time. The bench
-  expects exactly one set per frame (see `AHB reset at a frame end`_).
 
 Each check above has been seen to fail once, by running a copy of the bench with one fault put in
 (a flipped result bit, rounding left out of the model, ``s_axis_tready`` seen high in reset, an
@@ -570,8 +568,8 @@ its build folder, runs the check as the Makefile gives it, and expects it to pas
 and to fail with it. The bad inputs, or the scripts that make them from the built files, are in
 ``tests/faults/``. Most damage one built file in the copy, and three change a committed file.
 
-The release runs of release 1.0 (``runs/release_1_0.rst``) ran every fault: each check passed
-without its fault and failed with it, 8 of 8 for the partition and 7 of 7 for the top. Before
+The release runs of release 1.1 (``runs/release_1_1.rst``) ran every fault: each check passed
+without its fault and failed with it, 8 of 8 for the partition and 8 of 8 for the top. Before
 that, we ran each fault by hand on an earlier complete build, the partition after the second
 round of its closing ECO and the top after the third, in a copy of the repository whose build
 folder held copies of those layouts under the variant name ``eco`` that the Makefile uses. Each

@@ -469,3 +469,21 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - 0
      - 2,973 um2
+   * - dwc_part, release 1.1 (``release_1_1``)
+     - c25c357
+     - GDS, SIGNOFF PASS, release SIGNOFF PASS (faults 8 of 8)
+     - +15.5 ps (sign-off)
+     - 0
+     - +10.3 ps
+     - 0
+     - 0
+     - 5,519 um2
+   * - nylon_dwc, release 1.1 (``release_1_1``)
+     - c25c357
+     - GDS, SIGNOFF PASS (record run), release SIGNOFF PASS (faults 8 of 8); flat timing passes; check-views 4.3 ps at SS
+     - +12.7 ps (sign-off)
+     - 0
+     - +8.3 ps
+     - 0
+     - 0
+     - 2,958 um2
