@@ -106,8 +106,9 @@ Open:
 * Two top mutants and one partition mutant survive, none caught by a test at the ports
   (`doc/verification.rst`). One of them, the row decoder's clock gate held open, is argued from the
   RTL and not run with and without the mutant.
-* The bench's 12 runs take 35 s with the build, against the design file's 40 s.
-* CI has not run at the commits of this release; it passed last at ba73f03 (945 s).
+* The bench's 12 runs take 35 to 41 s with the build, against the design file's 40 s.
+* `.ci/run` passed on this machine at a544e51 with an empty HOME, in 767 s. The CI service has not
+  run at the commits of this release yet; it passed last at ba73f03 (945 s).
 
 ## Using the repository
 
