@@ -46,24 +46,33 @@ module dwc_core_ctrl (
   dwc_sync u_sync_pending  (.clk(clk_core), .rst_n(1'b1), .async_in(cmd_pending), .sync_out(pending_seen));
   dwc_sync u_sync_done_ack (.clk(clk_core), .rst_n(1'b1), .async_in(done_ack), .sync_out(done_ack_seen));
 
-  // A request that is raised or pending when the core leaves reset was answered by the AHB side
-  // or met the reset, so it is refused. The core waits for the request and the pending flag to
-  // fall and stay low for three cycles. The pending flag rises at the address phase, so those
-  // three samples cover an address phase taken up to the last edge of the reset, and a reset that
-  // begins after it, however short.
+  // A request that is raised when the core leaves reset was answered by the AHB side or met the
+  // reset, so it is refused. So is a request whose pending flag the core sees in its first three
+  // cycles out of reset: its address phase came before the reset ended. The flag rises at the
+  // address phase and passes two synchronizer stages, so those three samples cover an address
+  // phase taken up to the last edge of the reset, and the flag stays high through any number of
+  // later resets until the write is answered. A flag that first rises later belongs to a write
+  // whose address phase came after the reset, and does not hold the core back. The core takes
+  // requests again once the window has passed and neither the request nor a pending flag seen in
+  // the window is high.
   logic       stale;
-  logic [1:0] quiet_q;
-  logic       quiet;
+  logic [1:0] window_q;
+  logic       window;
+  logic       held_q;
+  logic       old_pending;
 
-  assign quiet = ~req_seen & ~pending_seen;
+  assign window      = (window_q != 2'd3);
+  assign old_pending = pending_seen & (window | held_q);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      stale   <= 1'b1;
-      quiet_q <= 2'b00;
+      stale    <= 1'b1;
+      window_q <= 2'd0;
+      held_q   <= 1'b0;
     end else begin
-      quiet_q <= {quiet_q[0], quiet};
-      if (quiet && (quiet_q == 2'b11)) begin
+      window_q <= window_q + {1'b0, window};
+      held_q   <= old_pending;
+      if (!window && !req_seen && !old_pending) begin
         stale <= 1'b0;
       end
     end
