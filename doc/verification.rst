@@ -163,7 +163,16 @@ Each run is one plusargs entry. The bench runs from the repository root, with
        address phase (each point writes a marker entry and reads both stores through two frames).
        Every point moves ``clk_core`` by 0.382 of a cycle, since at the default 4:1 ratio the two
        clocks would keep one phase. Then 32 points with two or three short resets after the
-       address phase, half of them with ``clk_ahb`` at a third of its frequency.
+       address phase, half of them with ``clk_ahb`` at a third of its frequency. The run ends
+       with 60 points, half with a START and half with a store write. Each holds the core in
+       reset for 8 to 20 AHB cycles from just after the address phase of a store write, which must
+       get ERROR and leave no entry. It then reads ``STATUS`` on one of the first five ``clk_ahb``
+       edges after ``rst_core_n`` rises, and issues the START or store write on the first address
+       phase after the read's data (at every seventh point on the next one). After a read that
+       shows CORE_RESET clear, that write must get OKAY and its frame or entry must show in the
+       output. A read on the fifth edge must show it clear, and after a read that still shows it
+       set, ERROR must mean that nothing was carried out. These points also run alone with
+       ``+test=reset_core_release``.
      - none
      - R6, R7
    * - ``+test=reset_ahb``

@@ -2034,6 +2034,163 @@ module nylon_dwc_tb;
     small_frame();
   endtask
 
+  // A STATUS read after a core reset, then a START or a store write on a chosen edge
+  // The reset begins after the address phase of a store write to offset 12 of the blank channel,
+  // before the core can have seen its request, so that write must get ERROR. A follow-up write
+  // after a read that shows CORE_RESET clear must get OKAY and be carried out. After a read that
+  // still shows CORE_RESET set it may get ERROR, which must leave no frame and no entry.
+  localparam int BLANK_CHANNEL = 15;
+
+  task automatic core_reset_then_write(input logic start, input int point, input real fall_offset,
+                                       input real length, input int read_edge,
+                                       input int follow_gap, inout int clear_reads,
+                                       inout int refused);
+    int write_id;
+    int read_id;
+    int follow_id;
+    int channel;
+    longint phase_edge;
+    longint read_at;
+    logic write_error;
+    logic read_error;
+    logic follow_error;
+    logic [31:0] status;
+    logic [127:0] marker;
+    logic [13:0] address;
+    logic [31:0] data;
+    realtime phase_time;
+    realtime fall;
+    realtime rise;
+    string label;
+    string kind;
+
+    // holding registers, and the follow-up write
+    marker = '0;
+    marker[103:72] = 32'(1 + point % 60);
+    marker[119:104] = 16'd1;
+    for (int k = 0; k < 3; k++)
+      reg_write(STORE + 14'(16 * BLANK_CHANNEL + 4 * k), marker[32 * k +: 32], 1'b0);
+    channel = point % BLANK_CHANNEL;
+    if (start) begin
+      new_frame(8, 2, 1);
+      fill(FRAME_RANDOM);
+      encode_source();
+      address = CTRL;
+      data = {30'd0, !irq_enable_model, 1'b1};
+    end else begin
+      // the marker's bias at scale 2, in another channel
+      address = STORE + 14'(16 * channel + 12);
+      data = 32'h0000_0200;
+    end
+    kind = start ? "START" : "store write";
+    label = $sformatf("release point %0d", point);
+
+    // store write, reset, STATUS read and follow-up
+    core_clock_slip += 0.382 * core_period_ns;
+    issue_at_edge(STORE + 14'(16 * BLANK_CHANNEL + 12), marker[127:96], write_id, phase_edge,
+                  phase_time);
+    fall = clear_of_edges(phase_time + ahb_period_ns + fall_offset, core_period_ns,
+                          CORE_CLOCK_START_NS + core_clock_slip);
+    rise = clear_of_edges(fall + length, core_period_ns, CORE_CLOCK_START_NS + core_clock_slip);
+    read_at = phase_edge + 1 + longint'($floor((rise - phase_time - ahb_period_ns) /
+                                              ahb_period_ns)) + read_edge;
+    ahb_issue(1'b1, NONSEQ, 1'b0, 3'd2, STATUS, 32'd0, read_at - 1, 0, read_id);
+    ahb_issue(1'b1, NONSEQ, 1'b1, 3'd2, address, data, read_at + follow_gap - 1, 0, follow_id);
+    #(fall - $realtime);
+    core_reset_begin();
+    #(rise - $realtime);
+    rst_core_n = 1'b1;
+    wait_response(write_id, label, write_error);
+    wait_response(read_id, label, read_error);
+    status = ahb_rdata[read_id];
+    wait_response(follow_id, label, follow_error);
+    $display("%s: rst_core_n low at A0 %s for %0.3f ns, STATUS at A0 + %0d (edge %0d after the rise) %08h, %s at A0 + %0d %s",
+             label, signed_ns(fall - phase_time), rise - fall, read_at - phase_edge, read_edge,
+             status, kind, read_at + follow_gap - phase_edge, response_name(follow_error));
+    if (ahb_taken_edge[read_id] != read_at || ahb_taken_edge[follow_id] != read_at + follow_gap)
+      error($sformatf("bench: %s: STATUS and write taken at A0 + %0d and %0d, want %0d and %0d",
+                      label, ahb_taken_edge[read_id] - phase_edge,
+                      ahb_taken_edge[follow_id] - phase_edge, read_at - phase_edge,
+                      read_at + follow_gap - phase_edge));
+
+    // responses
+    if (!write_error)
+      error($sformatf("%s: store write met by the core reset got OKAY", label));
+    if (read_error || (status & ~32'h8) != 32'd0)
+      error($sformatf("%s: STATUS read got %s %08h, want OKAY with CORE_RESET alone or clear",
+                      label, response_name(read_error), status));
+    if (status[3] && read_edge >= 5)
+      error($sformatf("%s: CORE_RESET still set five clk_ahb edges after the reset", label));
+    if (!status[3]) begin
+      clear_reads++;
+      if (follow_error)
+        error($sformatf("%s: %s got ERROR after a STATUS read that showed CORE_RESET clear",
+                        label, kind));
+    end
+    if (follow_error)
+      refused++;
+    else
+      apply_write(address, data);
+
+    // registers, then both stores through two frames
+    check_registers();
+    reg_check(IRQ, 32'd0);
+    if (start && !follow_error) begin
+      reg_check(STATUS, 32'h3);
+      expect_start();
+      active_model = !active_model;
+      send_frame();
+      wait_frame_end();
+    end else if (start) begin
+      wait_core_ready();
+      send_frame();
+      repeat (60) @(posedge clk_core);
+      if (input_queue.size() != next_tokens.size())
+        error($sformatf("%s: s_axis took %0d tokens after a refused START", label,
+                        next_tokens.size() - input_queue.size()));
+      reg_check(STATUS, 32'd0);
+      start_frame();
+      wait_frame_end();
+    end else begin
+      wait_core_ready();
+      small_frame();
+    end
+    small_frame();
+  endtask
+
+  localparam int RELEASE_POINTS = 30;
+
+  task automatic test_reset_core_release();
+    int step;
+    int clear_reads;
+    int refused;
+    real length;
+    input_gap_percent = 0;
+    ready_percent = 100;
+    clear_reads = 0;
+    refused = 0;
+
+    // both stores loaded, blank channel zero in each
+    set_geometry(8, 2, 1);
+    load_entries(0, BLANK_CHANNEL, COEF_BIAS);
+    write_entry(BLANK_CHANNEL, 128'd0);
+    small_frame();
+    load_entries(0, BLANK_CHANNEL, COEF_BIAS);
+    write_entry(BLANK_CHANNEL, 128'd0);
+
+    // Step 0 holds the core in reset for 45 ns from 0.8 ns after A0 + 1 and reads STATUS on the
+    // second edge after the rise. The other steps spread the reset over 8 to 20 AHB cycles and the
+    // read over the first five edges, and every seventh follow-up waits one edge more.
+    for (int point = 0; point < 2 * RELEASE_POINTS; point++) begin
+      step = point % RELEASE_POINTS;
+      length = (step == 0) ? 45.0 : ahb_period_ns * (8.0 + 0.41 * step);
+      core_reset_then_write(point < RELEASE_POINTS, point, 0.8 - 0.1 * (step % 8), length,
+                            1 + (step + 1) % 5, (step % 7 == 6) ? 3 : 2, clear_reads, refused);
+    end
+    $display("release sweep: %0d points, CORE_RESET clear in %0d reads, %0d follow-up writes refused",
+             2 * RELEASE_POINTS, clear_reads, refused);
+  endtask
+
   // AHB reset alone, in mid-traffic, with address phases as it ends
   task automatic ahb_reset_pulse(input int cycles, input int phase_edge, input logic [13:0] address,
                                  input logic [31:0] data, input logic expect_error);
@@ -2765,7 +2922,7 @@ module nylon_dwc_tb;
     case (test_name)
       "workload": watchdog_cycles = 49000;
       "coeff", "groups", "reset_ahb", "reset_ahb_start": watchdog_cycles = 80000;
-      "reset_core", "reset_core_request": watchdog_cycles = 220000;
+      "reset_core", "reset_core_request", "reset_core_release": watchdog_cycles = 300000;
       default: watchdog_cycles = 40000;
     endcase
     #0.2;
@@ -2781,8 +2938,10 @@ module nylon_dwc_tb;
       "reset_core": begin
         test_reset_core();
         test_reset_core_request();
+        test_reset_core_release();
       end
       "reset_core_request": test_reset_core_request();
+      "reset_core_release": test_reset_core_release();
       "reset_ahb": begin
         test_reset_ahb();
         test_reset_ahb_done();
