@@ -359,11 +359,14 @@ sees it fall as in a normal handshake.
 A core reset can be too short for CORE_RESET to show it, and the request rises one or two AHB
 cycles after its address phase, so the AHB side also raises a pending flag (``cmd_pending``) at the
 address phase of a store write to offset 12 or a write to CTRL, and drops it when the write is
-answered. After a reset the core refuses requests until the request and the pending flag have
-both been low for three core cycles. The three samples cover an address phase taken up to the
-last edge of the reset, since the flag passes two synchronizer stages, and the flag stays high
-through any number of later resets until the write is answered. A core reset that falls between
-a write's address phase and the core's answer therefore always makes the core refuse it.
+answered. After a reset the core refuses a request that it finds raised, and it also refuses
+requests while a pending flag that it saw in its first three cycles out of reset stays high. The
+three samples cover an address phase taken up to the last edge of the reset, since the flag
+passes two synchronizer stages, and the flag stays high through any number of later resets until
+the write is answered. A core reset that falls between a write's address phase and the core's
+answer therefore always makes the core refuse it. A pending flag that first rises after those
+three cycles belongs to a write issued after the reset, so it does not hold the core back, even
+when it rises in the same AHB cycle as the old request falls.
 
 The AHB side's BUSY flag is also set on a rise of the core's busy as seen in the AHB domain, so
 that a START which the core takes while an AHB reset cuts the write still shows as BUSY.
@@ -536,6 +539,13 @@ change needs a reason from a report, a review or a failing test. Changes since:
   cycles after a START's address phase left BUSY clear while the frame ran
   (``+test=reset_ahb`` failed with STATUS 00000000). Both runs pass on the change, and so do
   coverage and mutants (top 93.3%, 28 of 30, in the sign-off of ``runs/release_1_1.rst``).
+* e8cbb63, ``dwc_core_ctrl``: a pending flag keeps the core refusing requests only if the core
+  sees it in its first three cycles out of reset (`Clocks, resets and crossings`_). Reason: a
+  failing test. After a core reset that met a waiting store write, a START or store write issued
+  right after a ``STATUS`` read that showed CORE_RESET clear got ERROR, because the old request
+  fell in the same AHB cycle as the new write raised its pending flag, and the core never saw
+  three cycles with both low (``+test=reset_core`` failed with 8 errors, each after a read on the
+  second ``clk_ahb`` edge after the reset). The run passes on the change.
 
 .. list-table::
    :header-rows: 1
