@@ -14,12 +14,12 @@ view is checked to exist, so a view that cannot be built stops ``make``. ``make 
 writes the same views without running sign-off first, from the folders named by
 ``DWC_PART_FINAL``, ``NYLON_DWC_FINAL``, ``PART_SIGNOFF`` and ``TOP_SIGNOFF``.
 
-The views that the figures below describe are those of release 1.1 (``runs/release_1_1.rst``).
-They were made in one build folder, empty at the start, in which the partition's flow, ECO stage
-and views ran at b4c2d3e (its inputs are the same at the later commits) and the top's flow at
-19c1d19 and 152457f. ``make views-only`` wrote them at 204f3ac, after both levels had given
-SIGNOFF PASS, the top in its ``signoff run --record`` run. The views are not committed, and
-``make views`` rebuilds them.
+The views that the figures below describe are those of release 1.2 (``runs/release_1_2.rst``).
+The partition's layout, ECO stage and views are those of release 1.1, kept in the build folder
+since none of their inputs changed, and its sign-off ran again at e8cbb63. The top's flow and
+both ECO rounds ran at e8cbb63 and its sign-off at df598b3, where ``make views-only`` wrote the
+views after both levels had given SIGNOFF PASS. The views are not committed, and ``make views``
+rebuilds them.
 
 .. list-table::
    :header-rows: 1
@@ -96,11 +96,11 @@ the port drivers in and passes only if ``check-views`` rejects it.
 
 The tolerance of 6 ps lies between the largest difference of the clean views and that of the
 drivers' model, which read 8.0 to 8.7 ps off the routed top on the views of release 1.0. On the
-views of release 1.1, ``check-views`` passes at SS and FF. ``check-views-drivers`` passes because
+views of release 1.2, ``check-views`` passes at SS and FF. ``check-views-drivers`` passes because
 the drivers' model is refused, with 120 port checks over 6 ps (the first is ``ahb_hsel`` setup, at
-1350.9 ps on the layout and 1358.1 ps on the model).
+1328.3 ps on the layout and 1335.7 ps on the model).
 
-On the signed-off layouts of release 1.1 the check gave:
+On the signed-off layouts of release 1.2 the check gave:
 
 .. list-table::
    :header-rows: 1
@@ -114,55 +114,55 @@ On the signed-off layouts of release 1.1 the check gave:
      - Ports
    * - SS
      - input setup
-     - 102.1
-     - 101.4
-     - 3.1
+     - 114.1
+     - 113.4
+     - 3.4
      - 203
    * - SS
      - input hold
-     - 64.6
-     - 62.9
-     - -2.5
+     - 60.6
+     - 58.7
+     - -2.9
      - 203
    * - SS
      - output setup
-     - 282.2
-     - 286.1
-     - 4.3
+     - 275.7
+     - 279.7
+     - 4.2
      - 164
    * - SS
      - output hold
-     - 80.1
-     - 101.4
-     - 196.3 (not judged)
+     - 82.0
+     - 103.4
+     - 192.4 (not judged)
      - 164
    * - FF
      - input setup
-     - 232.4
-     - 232.4
-     - 2.5
+     - 243.8
+     - 243.7
+     - 2.6
      - 203
    * - FF
      - input hold
-     - 28.0
-     - 25.9
-     - -2.2
+     - 27.7
+     - 25.5
+     - -2.4
      - 203
    * - FF
      - output setup
-     - 345.5
-     - 347.3
+     - 350.8
+     - 352.6
      - 2.0
      - 164
    * - FF
      - output hold
-     - 29.1
-     - 39.6
-     - 105.9 (not judged)
+     - 32.8
+     - 43.3
+     - 101.1 (not judged)
      - 164
 
 The largest input differences fell from 12.2 ps to 2.9 ps at SS once each port's buffer stood at
-its pin (``runs/port_buffers.rst``). The largest output hold difference is on ``ahb_hrdata[6]``,
+its pin (``runs/port_buffers.rst``). The largest output hold difference is on ``ahb_hrdata``,
 whose read data mux has paths of very different length. The slow model written with the drivers
 in differed by up to 47 ps on ``ahb_hwdata`` on the layouts of f33ee0c and failed.
 
@@ -179,7 +179,7 @@ gives each copy. Every figure is taken at 1.25 times, and must stay under 3%. A 
 rail, copy or figure fails the check, and ``make check-ir-fails`` shows it failing on a case in
 ``tests/cases/ir_copy_over_limit`` with one copy over the limit.
 
-On the layouts of release 1.1, with the runs ``test=workload`` at both levels (167.79 mW in all,
+On the layouts of release 1.2, with the runs ``test=workload`` at both levels (167.81 mW in all,
 33.64 mW for each copy) and a supply of 0.7 V, the figures in percent of the supply were:
 
 .. list-table::
@@ -194,22 +194,22 @@ On the layouts of release 1.1, with the runs ``test=workload`` at both levels (1
      - At 1.25 times (%)
    * - VDD
      - top logic
-     - 1.003
+     - 0.957
      -
-     - 1.003
-     - 1.254
+     - 0.957
+     - 1.197
    * - VDD
      - ``u_part0``
      - 0.801
      - 0.169
-     - 0.970
+     - 0.971
      - 1.213
    * - VDD
      - ``u_part1``
      - 0.760
      - 0.169
      - 0.929
-     - 1.162
+     - 1.161
    * - VDD
      - ``u_part2``
      - 0.706
@@ -224,16 +224,16 @@ On the layouts of release 1.1, with the runs ``test=workload`` at both levels (1
      - 1.329
    * - VSS
      - top logic
-     - 1.121
+     - 1.064
      -
-     - 1.121
-     - 1.402
+     - 1.064
+     - 1.330
    * - VSS
      - ``u_part0``
-     - 0.676
+     - 0.674
      - 0.176
-     - 0.852
-     - 1.065
+     - 0.850
+     - 1.063
    * - VSS
      - ``u_part1``
      - 0.834
@@ -296,7 +296,7 @@ synchronizers inside the block, and can be asserted independently (``interface.r
 one domain"). The block has no clock output and no generated clock.
 
 Each clock enters at its pin on the south edge and drives one tree inside the block. The mean
-clock arrival at the port registers, from the pin, in the sign-off run of release 1.1:
+clock arrival at the port registers, from the pin, in the sign-off run of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -307,13 +307,13 @@ clock arrival at the port registers, from the pin, in the sign-off run of releas
      - TT (ns)
      - FF (ns)
    * - ``clk_core``
-     - 0.489
-     - 0.381
-     - 0.319
+     - 0.483
+     - 0.375
+     - 0.313
    * - ``clk_ahb``
-     - 0.113
-     - 0.087
-     - 0.072
+     - 0.117
+     - 0.090
+     - 0.076
 
 The port budgets count from these arrivals (``constraints/nylon_dwc.sdc``), and the timing models
 hold them in their arcs, so the chip's clock tree balances to the pin.
@@ -351,7 +351,7 @@ Known weaknesses
   and IR figure are estimates.
 - The top's timing models carry no OCV derate on their setup and hold arcs, and each output has
   one clock-to-output arc from its longest path: hold at the block's outputs reads up to
-  196 ps optimistic at SS in ``make check-views`` (``ahb_hrdata``, whose read data mux
+  192 ps optimistic at SS in ``make check-views`` (``ahb_hrdata``, whose read data mux
   has paths of very different length). Check output hold on the routed top's netlist and SPEF.
 - ASAP7 has one set of extraction rules, so each level's SS and FF parasitics are equal.
 - The scan ports have no buffer at the pin: ``scan_in[18]`` reaches its first cell over about

@@ -545,7 +545,8 @@ change needs a reason from a report, a review or a failing test. Changes since:
   right after a ``STATUS`` read that showed CORE_RESET clear got ERROR, because the old request
   fell in the same AHB cycle as the new write raised its pending flag, and the core never saw
   three cycles with both low (``+test=reset_core`` failed with 8 errors, each after a read on the
-  second ``clk_ahb`` edge after the reset). The run passes on the change.
+  second ``clk_ahb`` edge after the reset). The run passes on the change, and so do coverage
+  and mutants (top 93.3%, 28 of 30, in the sign-off of ``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -385,8 +385,8 @@ assertions off. With them on, the latency assertion in ``dwc_part`` failed at th
 Coverage and mutants
 --------------------
 
-The figures below are from the sign-off runs of release 1.1 (``runs/release_1_1.rst``; the
-top's at 152457f, the partition's at 19c1d19), which ran the twelve runs above with no exclusion. The mutants are a
+The figures below are from the sign-off runs of release 1.2 (``runs/release_1_2.rst``; the
+top's at df598b3, the partition's at e8cbb63), which ran the twelve runs above with no exclusion. The mutants are a
 fixed draw of 30 for each level, so they change only when the RTL does.
 
 .. list-table::
@@ -399,7 +399,7 @@ fixed draw of 30 for each level, so they change only when the RTL does.
      - Bar
    * - Lines
      - ``nylon_dwc``
-     - 99.43% (873 of 878)
+     - 99.43% (875 of 880)
      - at least 90%
    * - Branches
      - ``nylon_dwc``
@@ -577,7 +577,7 @@ its build folder, runs the check as the Makefile gives it, and expects it to pas
 and to fail with it. The bad inputs, or the scripts that make them from the built files, are in
 ``tests/faults/``. Most damage one built file in the copy, and three change a committed file.
 
-The release runs of release 1.1 (``runs/release_1_1.rst``) ran every fault: each check passed
+The release runs of release 1.2 (``runs/release_1_2.rst``) ran every fault: each check passed
 without its fault and failed with it, 8 of 8 for the partition and 8 of 8 for the top. Before
 that, we ran each fault by hand on an earlier complete build, the partition after the second
 round of its closing ECO and the top after the third, in a copy of the repository whose build

@@ -9,80 +9,82 @@ one hardened partition, `dwc_part`, with 24 SRAM macros in all.
 
 ![nylon_dwc routed](runs/nylon_dwc_route.png)
 
-The routed top of release 1.1 (`runs/release_1_1.rst`): the four partition copies (grey, insides
+The routed top of release 1.2 (`runs/release_1_2.rst`): the four partition copies (grey, insides
 left out), the top's SRAM macros (orange), its cells (blue) and its M7 signal links (red), drawn by
 `scripts/layout_picture.py` without the M8/M9 power straps.
 
 ## Targets and results
 
-Every figure comes from release 1.1 (`runs/release_1_1.rst`), the layout of the AHB handshake
-mends of c25c357: the partition's flow, ECO stage and views at b4c2d3e (its inputs are the same
-at every later commit), its sign-off at 19c1d19, the top's flow and first ECO round at 19c1d19,
-its second round and sign-off at 152457f, and the own checks, views, `make check-views` and the
-release runs at 204f3ac, all in one build folder that was empty at the start. `signoff` is the
-project's sign-off command; only its SIGNOFF PASS signs a level off.
+Every figure comes from release 1.2 (`runs/release_1_2.rst`), the layout of the core control's
+pending window of e8cbb63: the partition's flow, ECO stage and views of release 1.1 (b4c2d3e, in
+a build folder that was empty when that release began; none of their inputs changed since), the
+partition's sign-off, the top's flow and both ECO rounds at e8cbb63, and the top's sign-off, the
+own checks, views, `make check-views` and both release runs at df598b3, which adds only the bench's
+new sweep and documents. `signoff` is the project's sign-off command; only its SIGNOFF PASS signs
+a level off.
 
 | Target (SS 0.63 V 100 C, hold also at FF) | Limit | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | `signoff run signoff/dwc_part.toml` |
 | Partition release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS** (31 checks, faults 8 of 8) | `signoff run signoff/dwc_part.toml --release` |
 | Partition setup, hold | 841.75 ps, 25 ps / 8 ps uncertainty, 5% OCV | +15.5 ps, +10.3 ps (FF) | partition sign-off |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (31 checks; `--record` run, see below) | `signoff run signoff/nylon_dwc.toml` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (32 checks, record included) | `signoff run signoff/nylon_dwc.toml` |
 | Top release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS** (33 checks, faults 8 of 8) | `signoff run signoff/nylon_dwc.toml --release` |
-| Top setup, func | 841.75 ps | +12.7 ps (TT +141.9, FF +191.3) | top sign-off |
-| Top hold, func and shift | 8 ps uncertainty | +8.3 ps func, +8.3 ps shift (FF) | top sign-off |
-| Shift mode (100 MHz), top setup | met | +404.3 ps | top sign-off |
-| Clock slew at flops, port skew | 60 ps (TT); 42.1 ps | 57.2 ps; 24.2 ps (SS) | sign-off clocks |
-| Closing ECO held to the routed layout | logic, pins and outline unchanged | 0 changes each (7 cells added, 14 resized) | sign-off frozen |
-| Static IR of the top level, workload power | 1.2% per rail | 1.00% VDD, 1.12% VSS | top sign-off |
-| Static IR, 1.25 x peak power, levels summed | 3% per rail | 1.25% VDD, 1.40% VSS in the top logic; per copy at most 1.33% | `make check-ir` |
-| Flat timing, both levels | met in both modes at SS and FF | met: func SS top +16.6 ps, copies +15.5 ps, into `u_part3` +11.4 ps, out of `u_part2` +3.3 ps; hold +8.3 ps (FF) | `make check-flat` |
-| Top timing models against the routed top | within 6 ps | 4.3 ps largest (SS output setup), 2.5 ps (FF) | `make check-views` |
+| Top setup, func | 841.75 ps | +14.8 ps (TT +150.5, FF +202.9) | top sign-off |
+| Top hold, func and shift | 8 ps uncertainty | +2.8 ps func, +2.8 ps shift (FF) | top sign-off |
+| Shift mode (100 MHz), top setup | met | +372.8 ps | top sign-off |
+| Clock slew at flops, port skew | 60 ps (TT); 42.1 ps | 55.9 ps; 22.5 ps (FF) | sign-off clocks |
+| Closing ECO held to the routed layout | logic, pins and outline unchanged | 0 changes each (22 cells added, 4 resized) | sign-off frozen |
+| Static IR of the top level, workload power | 1.2% per rail | 0.96% VDD, 1.06% VSS | top sign-off |
+| Static IR, 1.25 x peak power, levels summed | 3% per rail | 1.20% VDD, 1.33% VSS in the top logic; per copy at most 1.33% | `make check-ir` |
+| Flat timing, both levels | met in both modes at SS and FF | met: func SS top +14.8 ps, copies +15.5 ps, into `u_part2` +35.0 ps, out of `u_part2` +5.8 ps; hold +2.8 ps (FF) | `make check-flat` |
+| Top timing models against the routed top | within 6 ps | 4.2 ps largest (SS output setup), 2.6 ps (FF) | `make check-views` |
 | SDC views | plain SDC, read without warnings | 8 of 8 read in OpenSTA | `make check-sdc-views` |
 | Sparse throughput | at least 0.98 pixel per cycle | 0.9965 | bench `+test=sparse` |
 | Dense throughput (peak workload) | at most 3.06 cycles per pixel | 2.6685 | bench `+test=workload` |
 | Peak workload length | under 50,000 cycles | 37,426 | bench `+test=workload` |
 | Latency, window of at most three taps | at most 12 cycles | 11 worst | `make check-latency` |
-| SLVT share | at most 35% of cells | 8.1% top, 2.8% partition, 3.4% in all | `make check-slvt` |
+| SLVT share | at most 35% of cells | 8.3% top, 2.8% partition, 3.5% in all | `make check-slvt` |
 | Partition die | 22,460 um2 goal, 56% | 149.85 um square (22,455 um2) | floorplan check, sign-off |
 | Top die | 118,000 um2 goal, channels at most 8 um | 353.54 x 333.72 um (117,983 um2) | top sign-off |
 | DRC, LVS, routing | clean | both levels pass (the rule deck runs on a sample of 20% of each die's windows) | sign-off |
 | Full scan | every flop | every chain shifted through at both levels | `make check-scan` |
-| Peak and sparse power | reported | 167.79 mW at the peak workload, 143.06 mW sparse; IR of both passes | sign-off, `make check-power` |
+| Peak and sparse power | reported | 167.81 mW at the peak workload, 143.07 mW sparse; IR of both passes | sign-off, `make check-power` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | top 99.4% and 99.3%, 93.3% and 100%; partition 99.2% and 99.3%, 96.7% and 100% | sign-off |
 
 ## Status
 
-**Release 1.1 (commit 204f3ac, tag `v1.1`): SIGNOFF PASS at both levels in their release runs.**
-It lays out the AHB handshake mends of c25c357 on the partition of release 1.0, rebuilt in the
-same empty build folder. The top's first sign-off at 152457f failed only its record check, since
-the mends add four endpoints to the crossing bounds, so `signoff run --record` on the same layout
-(SIGNOFF PASS) wrote the figures that 204f3ac commits, and the release runs judged them. Every own
-check, `make check-views`, `make check-views-drivers`, `make check-sdc-views` and every release
-fault passed. `signoff/pending` is empty. Commits after 204f3ac change only documents and run
-records.
+**Release 1.2 (tag `v1.2`): SIGNOFF PASS at both levels in their release runs at df598b3.** It
+lays out e8cbb63, which changes when the core control stops refusing requests after a core reset,
+on the partition of release 1.1. Both levels' sign-off runs passed, the top's record check
+included, so `runs/signoff.csv` stays as recorded for release 1.1. Every own check,
+`make check-views`, `make check-views-drivers`, `make check-sdc-views` and every release fault
+passed. `signoff/pending` is empty. Commits after df598b3 change only documents, run records and
+the layout picture.
 
 Closed:
 
 * Specification, design review, reference model, RTL and bench: every bench run passes, and
-  coverage and mutants pass on the RTL of this release. The AHB side now raises a pending flag at
-  the address phase of a store write or START, so a core reset of any length between that address
-  phase and the core's answer makes the write get ERROR, and the busy view follows a START that an
-  AHB reset cut (c25c357). The bench's `reset_core` and `reset_ahb` runs sweep both cases; they
-  fail on the RTL before the mend and pass on it (0335bad, c543a2c).
+  coverage and mutants pass on the RTL of this release. After a core reset the core refuses a
+  request that it finds raised, and keeps refusing while a pending flag that it saw in its first
+  three cycles out of reset stays high, so a write issued right after a `STATUS` read that shows
+  CORE_RESET clear works normally, while a core reset of any length between a write's address
+  phase and the core's answer still gives ERROR (e8cbb63). The `reset_core` run reads `STATUS`
+  on each of the first five `clk_ahb` edges after a core reset and writes on the next address
+  phase; it fails on the RTL before e8cbb63 and passes on it (36282fb). The AHB handshake mends of
+  release 1.1 (c25c357) stand, with their sweeps.
 * Staged flow: port buffers at their pins after global placement, the partition's clock entry
   buffer and the top's far-sink buffers in the tree stage, closing ECO stages that read sign-off's
-  parasitics, the top's second round estimating from placement (152457f). The top's sign-off
-  again holds its closing ECO to the routed base layout (`[frozen]`: logic, pins and outline), and
-  the ECO met it.
+  parasitics, the top's second round estimating from placement. The top's sign-off holds its
+  closing ECO to the routed base layout (`[frozen]`: logic, pins and outline), and the ECO met it.
 * Both levels SIGNOFF PASS, flat timing of both levels in func and shift at SS and FF, and the own
   checks: scan shift, four-state reset, SLVT share, IR through both levels per copy at 1.25 times
   the workload's and the sparse run's power, worst latency.
-* Timing models: the partition's carry the OCV derate of its own paths and hold each setup and
-  hold arc as a table over the clock's and the input's transition (`runs/model_arcs.rst`). The
-  top's agree with the routed top within 4.3 ps at SS and FF (`make check-views`, 6 ps), and a
-  slow model written with the port drivers in is refused (`make check-views-drivers`, 120 port
-  checks over 6 ps).
+* Timing models: the partition's are written one corner a session, carry the OCV derate of its
+  own paths and hold each setup and hold arc as a table over the clock's and the input's
+  transition (`runs/model_arcs.rst`). The top's agree with the routed top within 4.2 ps at SS and
+  FF (`make check-views`, 6 ps), and a slow model written with the port drivers in is refused
+  (`make check-views-drivers`, 120 port checks over 6 ps).
 * Hand-off views from this run (`make views-only`), with the SDC of each level, mode and corner as
   plain SDC in ps and fF, read back by `make check-sdc-views`, and the integrator's guide
   (`doc/integration.rst`).
@@ -91,24 +93,29 @@ Closed:
 
 Open:
 
-* The closing ECO's router loses access points on pins of untouched nets (DRT-1231), so far on
-  the `SE` and `SI` pins of scan flops: the partition's stage routed four times in this run, as in
-  release 1.0. The stage lists those nets and routes again, which costs time but no slack; the
-  cause is not known.
-* Thin margins of this layout, all passing: the top's clock slew is 57.2 ps against 60 ps (at
-  `u_ctrl.cfg_groups_m1[1]`; 43.4 ps in release 1.0), and flat timing reads +3.3 ps on the path
-  from `u_part2`'s `tok_ready` into the parser, which the top's sign-off on the partition's models
-  reads at no less than +12.7 ps.
+* Thin margins of this layout, all passing. Top hold at FF is +2.8 ps (8.3 ps in release 1.1), on
+  the stream inputs into the parser (`s_axis_tdata[71]`). The closing ECO repairs hold to 8 ps but
+  loads both corners, and the port budgets then count from one reference register for both, so it
+  reads these paths about 7 ps better than sign-off does (`runs/release_1_2.rst`); the ECO does not
+  yet allow for that. The top's clock slew is 55.9 ps against 60 ps (at `u_skew.pixels[0][8]`), and
+  flat timing reads +5.8 ps on the path from `u_part2`'s `tok_ready` into the parser, which the
+  top's sign-off on the partition's models reads at no less than +14.8 ps.
+* The partition's closing ECO's router lost access points on pins of untouched nets (DRT-1231) in
+  release 1.1's run, whose layout this release keeps: the stage routed four times. The stage lists
+  those nets and routes again, which costs time but no slack; the cause is not known.
 * Known weaknesses for integration (`doc/integration.rst`): the top's models carry no OCV derate
-  on setup and hold arcs and read output hold optimistic (196 ps at `ahb_hrdata[6]`); the SRAMs
+  on setup and hold arcs and read output hold optimistic (192 ps at `ahb_hrdata[10]`); the SRAMs
   have typical views only, so their timing and all power and IR figures are estimates; the scan
   ports have no buffer at their pins; an SDC view holds for its own level's signed-off layout only.
 * Two top mutants and one partition mutant survive, none caught by a test at the ports
   (`doc/verification.rst`). One of them, the row decoder's clock gate held open, is argued from the
   RTL and not run with and without the mutant.
-* The bench's 12 runs take 35 to 41 s with the build, against the design file's 40 s.
-* `.ci/run` passed on this machine at a544e51 with an empty HOME, in 767 s. The CI service has not
-  run at the commits of this release yet; it passed last at ba73f03 (945 s).
+* The bench's 12 runs took 35 to 41 s with the build before this release, against the design
+  file's 40 s, and the new sweep adds about a second of simulation to `reset_core` (2.4 s in this
+  sign-off). The bench check passed in both sign-off runs.
+* This release was not built in an empty build folder: the partition's layout and views are
+  release 1.1's. `.ci/run` passed on this machine at a544e51 with an empty HOME, in 767 s, and the
+  CI service passed at 8f1ea5c in 762 s; neither has run at the commits of this release yet.
 
 ## Using the repository
 
