@@ -114,8 +114,9 @@ Open:
   file's 40 s, and the new sweep adds about a second of simulation to `reset_core` (2.4 s in this
   sign-off). The bench check passed in both sign-off runs.
 * This release was not built in an empty build folder: the partition's layout and views are
-  release 1.1's. `.ci/run` passed on this machine at a544e51 with an empty HOME, in 767 s, and the
-  CI service passed at 8f1ea5c in 762 s; neither has run at the commits of this release yet.
+  release 1.1's. `.ci/run` passed on this machine at 610167a, in a fresh clone with an empty build folder and
+  an empty HOME, in 823 s. The CI service passed last at 8f1ea5c (762 s) and has not run at the
+  commits of this release yet.
 
 ## Using the repository
 
