@@ -155,15 +155,23 @@ Each run is one plusargs entry. The bench runs from the repository root, with
        writes, and the next frame's tokens presented. A store write as the core leaves reset,
        then the next frame from the kept store, which shows whether the entry was written, then
        a frame from the other store without the refused entry. Finally a START that meets a core
-       reset. The run then sweeps a short core reset (one to three core cycles) and a long one
-       (3.5 to 6) over 36 offsets from 0.1 to 13.05 ns after the address phase of a START and of a
-       store write. A write that gets ERROR must have had no effect. One that gets OKAY after a
-       reset that began after its address phase must have been carried out before that reset, so
-       no frame runs after it, and the entry is found in the store that was the load store at the
-       address phase (each point writes a marker entry and reads both stores through two frames).
-       Every point moves ``clk_core`` by 0.382 of a cycle, since at the default 4:1 ratio the two
-       clocks would keep one phase. Then 32 points with two or three short resets after the
-       address phase, half of them with ``clk_ahb`` at a third of its frequency. The run ends
+       reset. For the waiting store write and this START, ``rst_core_n`` falls 0.3 ns after the
+       address phase (A0) and stays low until the write has ended. CORE_RESET sets on the second
+       ``clk_ahb`` edge after the fall, and the slave gives ERROR after four cycles of it, so both
+       must end their data phase with ERROR on edge A0 + 8. The run then sweeps a short core reset
+       (one to three core cycles) and a long one (3.5 to 6) over 36 offsets from 0.1 to 13.05 ns
+       after the address phase of a START and of a store write. A write that gets ERROR must have
+       had no effect. One that gets OKAY after a reset that began after its address phase must
+       have been carried out before that reset, so no frame runs after it, and the entry is found
+       in the store that was the load store at the address phase (each point writes a marker entry
+       and reads both stores through two frames). Every point moves ``clk_core`` by 0.382 of a
+       cycle, since at the default 4:1 ratio the two clocks would keep one phase. Then 32 points
+       with two or three short resets after the address phase, half of them with ``clk_ahb`` at a
+       third of its frequency. Then 16 points hold the core in reset for twelve AHB cycles, before
+       the core can take the request. The reset falls 0.125 to 1.875 AHB cycles after A0 for eight
+       STARTs and 0.06 to 1.25 cycles after it for eight store writes. By the same count, each
+       write must end with ERROR on the eighth edge after the last ``clk_ahb`` edge before the
+       fall, and leave no frame and no entry. The run ends
        with 60 points, half with a START and half with a store write. Each holds the core in
        reset for 8 to 20 AHB cycles from just after the address phase of a store write, which must
        get ERROR and leave no entry. It then reads ``STATUS`` on one of the first five ``clk_ahb``

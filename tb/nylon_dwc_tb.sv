@@ -1695,6 +1695,29 @@ module nylon_dwc_tb;
     run_frame();
   endtask
 
+  // ERROR after four cycles of CORE_RESET
+  // CORE_RESET sets on the second clk_ahb edge after rst_core_n falls. Four cycles later the
+  // two-cycle ERROR begins, so a write refused by a long core reset ends its data phase eight edges
+  // after the last clk_ahb edge before the fall. The count holds while ahb_period_ns is unchanged
+  // from A0 to the fall.
+  function automatic longint reset_error_end(real fall_after_phase);
+    return longint'($floor(fall_after_phase / ahb_period_ns)) + 8;
+  endfunction
+
+  function automatic logic check_reset_error_end(int id, string label, real fall_after_phase);
+    longint want;
+    longint got;
+    want = reset_error_end(fall_after_phase);
+    got = ahb_end_edge[id] - ahb_taken_edge[id];
+    $display("%s: rst_core_n falls at A0 + %0.3f ns, %s ends at A0 + %0d, want ERROR at A0 + %0d",
+             label, fall_after_phase, response_name(ahb_error[id]), got, want);
+    if (ahb_error[id] && got == want)
+      return 1'b1;
+    error($sformatf("%s: %s ends at A0 + %0d, want ERROR at A0 + %0d after four cycles of CORE_RESET",
+                    label, response_name(ahb_error[id]), got, want));
+    return 1'b0;
+  endfunction
+
   // Core reset alone, in mid-traffic
   task automatic test_reset_core();
     int id;
@@ -1726,6 +1749,7 @@ module nylon_dwc_tb;
     ahb_wait(id, response_error, rdata);
     if (!response_error)
       error("store write waiting for the core got OKAY across a core reset");
+    void'(check_reset_error_end(id, "store write waiting for the core", 0.3));
 
     // requests while the core is in reset
     ahb_idle(4);
@@ -1781,6 +1805,7 @@ module nylon_dwc_tb;
     ahb_wait(id, response_error, rdata);
     if (!response_error)
       error("START waiting for the core got OKAY across a core reset");
+    void'(check_reset_error_end(id, "START waiting for the core", 0.3));
     repeat (12) @(posedge clk_core);
     core_reset_end();
     wait_core_ready();
@@ -1846,10 +1871,12 @@ module nylon_dwc_tb;
   // A write that gets OKAY must have been carried out before the first reset. A START then leaves no
   // frame after it, since the reset ends the frame. A store write leaves its entry in the store
   // that was the load store at the address phase (store 0, ACTIVE being 1), where no other entry
-  // gives the same output. ERROR leaves no frame and no entry in either store.
+  // gives the same output. ERROR leaves no frame and no entry in either store. A timed point
+  // must also end its ERROR on the edge that four cycles of CORE_RESET give, and counts in on_time
+  // if it does.
   task automatic core_cut_write(input logic start, input int point, input real offset,
                                 input real length, input int resets, input real gap,
-                                input logic after_end);
+                                input logic after_end, input logic timed, inout int on_time);
     int id;
     int channel;
     longint phase_edge;
@@ -1904,6 +1931,8 @@ module nylon_dwc_tb;
       fall = phase_time + offset;
     end
     fall = clear_of_edges(fall, core_period_ns, CORE_CLOCK_START_NS + core_clock_slip);
+    if (timed && clear_of_edges(fall, ahb_period_ns, phase_time) != fall)
+      error($sformatf("bench: %s: rst_core_n falls within 40 ps of a clk_ahb edge", label));
     next_fall = fall;
     for (int n = 0; n < resets; n++) begin
       rise = clear_of_edges(next_fall + length, core_period_ns,
@@ -1918,7 +1947,9 @@ module nylon_dwc_tb;
     if (ahb_taken_edge[id] != phase_edge)
       error($sformatf("bench: %s taken at edge %0d, want %0d", label, ahb_taken_edge[id],
                       phase_edge));
-    if (resets == 1)
+    if (timed)
+      on_time += int'(check_reset_error_end(id, label, fall - phase_time));
+    else if (resets == 1)
       $display("%s: rst_core_n low at A0 %s for %0.3f ns, %s", label,
                signed_ns(fall - phase_time), rise - fall, response_name(response_error));
     else
@@ -1968,9 +1999,11 @@ module nylon_dwc_tb;
 
   localparam int CORE_CUT_POINTS = 75;
   localparam int CORE_BURST_POINTS = 16;
+  localparam int CORE_TIMED_POINTS = 8;
 
   task automatic test_reset_core_request();
     int step;
+    int on_time;
     real offset;
     real length;
     real gap;
@@ -2011,7 +2044,7 @@ module nylon_dwc_tb;
         default: ;
       endcase
       core_cut_write(point < CORE_CUT_POINTS, point, offset, length, 1, 0.0,
-                     step == CORE_CUT_POINTS - 1);
+                     step == CORE_CUT_POINTS - 1, 1'b0, on_time);
     end
 
     // Two and three short resets, each a separate reset of the core domain, all between the
@@ -2027,10 +2060,27 @@ module nylon_dwc_tb;
       length = core_period_ns * (1.0 + 0.25 * (step % 5));
       gap = core_period_ns * ((point < CORE_BURST_POINTS) ? 3.2 : 6.0 + step % 3);
       core_cut_write(step < CORE_BURST_POINTS / 2, 2 * CORE_CUT_POINTS + point, offset, length,
-                     2 + (step % 2), gap, 1'b0);
+                     2 + (step % 2), gap, 1'b0, 1'b0, on_time);
     end
     ahb_period_ns = AHB_PERIOD_NS;
     repeat (2) @(posedge clk_ahb);
+
+    // Long resets, twelve AHB cycles from a fall in the first AHB cycles after the address phase.
+    // The falls of a store write lie within 1.25 AHB cycles of A0 and those of a START within two,
+    // so that the core is in reset before it can take the request. They also stay 0.2 ns or more
+    // from every clk_ahb edge, so that moving them clear of clk_core cannot bring them near one.
+    on_time = 0;
+    for (int point = 0; point < 2 * CORE_TIMED_POINTS; point++) begin
+      step = point % CORE_TIMED_POINTS;
+      if (point < CORE_TIMED_POINTS)
+        offset = ahb_period_ns * (0.125 + 0.25 * step);
+      else
+        offset = ahb_period_ns * (0.06 + 0.17 * step);
+      core_cut_write(point < CORE_TIMED_POINTS, 2 * (CORE_CUT_POINTS + CORE_BURST_POINTS) + point,
+                     offset, 12.0 * ahb_period_ns, 1, 0.0, 1'b0, 1'b1, on_time);
+    end
+    $display("timed ERROR sweep: %0d points, %0d ended on the edge of four CORE_RESET cycles",
+             2 * CORE_TIMED_POINTS, on_time);
     small_frame();
   endtask
 
