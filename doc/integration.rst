@@ -14,12 +14,11 @@ view is checked to exist, so a view that cannot be built stops ``make``. ``make 
 writes the same views without running sign-off first, from the folders named by
 ``DWC_PART_FINAL``, ``NYLON_DWC_FINAL``, ``PART_SIGNOFF`` and ``TOP_SIGNOFF``.
 
-The views that the figures below describe are those of release 1.2 (``runs/release_1_2.rst``).
-The partition's layout, ECO stage and views are those of release 1.1, kept in the build folder
-since none of their inputs changed, and its sign-off ran again at e8cbb63. The top's flow and
-both ECO rounds ran at e8cbb63 and its sign-off at df598b3, where ``make views-only`` wrote the
-views after both levels had given SIGNOFF PASS. The views are not committed, and ``make views``
-rebuilds them.
+The views that the figures below describe are those of release 1.3 (``runs/release_1_3.rst``),
+built in an empty build folder: the partition's flow, ECO stage and views at 1a22694, then both
+sign-off runs, the top's flow and ECO rounds at 93fc353, where ``make views-only`` wrote the views
+after both levels had given SIGNOFF PASS. The layouts and every figure below equal release 1.2's.
+The views are not committed, and ``make views`` rebuilds them.
 
 .. list-table::
    :header-rows: 1
@@ -96,11 +95,11 @@ the port drivers in and passes only if ``check-views`` rejects it.
 
 The tolerance of 6 ps lies between the largest difference of the clean views and that of the
 drivers' model, which read 8.0 to 8.7 ps off the routed top on the views of release 1.0. On the
-views of release 1.2, ``check-views`` passes at SS and FF. ``check-views-drivers`` passes because
+views of release 1.3, ``check-views`` passes at SS and FF. ``check-views-drivers`` passes because
 the drivers' model is refused, with 120 port checks over 6 ps (the first is ``ahb_hsel`` setup, at
 1328.3 ps on the layout and 1335.7 ps on the model).
 
-On the signed-off layouts of release 1.2 the check gave:
+On the signed-off layouts of release 1.3 the check gave:
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +178,7 @@ gives each copy. Every figure is taken at 1.25 times, and must stay under 3%. A 
 rail, copy or figure fails the check, and ``make check-ir-fails`` shows it failing on a case in
 ``tests/cases/ir_copy_over_limit`` with one copy over the limit.
 
-On the layouts of release 1.2, with the runs ``test=workload`` at both levels (167.81 mW in all,
+On the layouts of release 1.3, with the runs ``test=workload`` at both levels (167.81 mW in all,
 33.64 mW for each copy) and a supply of 0.7 V, the figures in percent of the supply were:
 
 .. list-table::
@@ -296,7 +295,7 @@ synchronizers inside the block, and can be asserted independently (``interface.r
 one domain"). The block has no clock output and no generated clock.
 
 Each clock enters at its pin on the south edge and drives one tree inside the block. The mean
-clock arrival at the port registers, from the pin, in the sign-off run of release 1.2:
+clock arrival at the port registers, from the pin, in the sign-off run of release 1.3:
 
 .. list-table::
    :header-rows: 1

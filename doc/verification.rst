@@ -171,8 +171,8 @@ Each run is one plusargs entry. The bench runs from the repository root, with
        the core can take the request. The reset falls 0.125 to 1.875 AHB cycles after A0 for eight
        STARTs and 0.06 to 1.25 cycles after it for eight store writes. By the same count, each
        write must end with ERROR on the eighth edge after the last ``clk_ahb`` edge before the
-       fall, and leave no frame and no entry. The run ends
-       with 60 points, half with a START and half with a store write. Each holds the core in
+       fall, and leave no frame and no entry. The run ends with 60 points, half with a START
+       and half with a store write. Each holds the core in
        reset for 8 to 20 AHB cycles from just after the address phase of a store write, which must
        get ERROR and leave no entry. It then reads ``STATUS`` on one of the first five ``clk_ahb``
        edges after ``rst_core_n`` rises, and issues the START or store write on the first address
@@ -317,8 +317,8 @@ little less at the left and right columns.
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~
 
-Built with Verilator 5.046 (``--binary --timing --assert``), all twelve runs pass on the RTL, in
-4.0 s together.
+Built with Verilator 5.046 (``--binary --timing --assert``), all twelve runs pass on the RTL. In
+the top's sign-off of release 1.3 (``runs/release_1_3.rst``) they simulated for 12.5 s together.
 
 .. list-table::
    :header-rows: 1
@@ -393,9 +393,9 @@ assertions off. With them on, the latency assertion in ``dwc_part`` failed at th
 Coverage and mutants
 --------------------
 
-The figures below are from the sign-off runs of release 1.2 (``runs/release_1_2.rst``; the
-top's at df598b3, the partition's at e8cbb63), which ran the twelve runs above with no exclusion. The mutants are a
-fixed draw of 30 for each level, so they change only when the RTL does.
+The figures below are from the sign-off runs of release 1.3 (``runs/release_1_3.rst``, both at
+93fc353), which ran the twelve runs above with no exclusion. The mutants are a fixed draw of 30
+for each level, so they change only when the RTL does.
 
 .. list-table::
    :header-rows: 1
@@ -437,6 +437,15 @@ fixed draw of 30 for each level, so they change only when the RTL does.
      - ``dwc_part``
      - 100% (20 of 20)
      - at least 70%
+
+The fixed draw holds no mutant of the AHB slave's ERROR count in ``WAIT_ACK``. We ran one by
+hand (``reset_cycles != 2'd3`` in place of ``== 2'd3``, ERROR on the first cycle of CORE_RESET
+instead of the fourth). At the specified clocks the core's acknowledge of a request that it has
+carried out reaches the AHB side no later than CORE_RESET does, so this ERROR always matches the
+outcome and only the length of the data phase shows it. The timed points of ``+test=reset_core``
+fail it with 10 errors (``store write waiting for the core: ERROR ends at A0 + 5, want ERROR at
+A0 + 8``), and the same run without them passed it. After a reset that shows CORE_RESET for fewer
+than four cycles, the bench checks the outcome only, not when the ERROR comes.
 
 The points not reached are the ``default`` arms of the AHB slave's and the gather's state
 machines, which no reachable state takes, and the bypass of ``dwc_reset_sync`` (``test_mode`` is
@@ -585,7 +594,7 @@ its build folder, runs the check as the Makefile gives it, and expects it to pas
 and to fail with it. The bad inputs, or the scripts that make them from the built files, are in
 ``tests/faults/``. Most damage one built file in the copy, and three change a committed file.
 
-The release runs of release 1.2 (``runs/release_1_2.rst``) ran every fault: each check passed
+The release runs of release 1.3 (``runs/release_1_3.rst``) ran every fault: each check passed
 without its fault and failed with it, 8 of 8 for the partition and 8 of 8 for the top. Before
 that, we ran each fault by hand on an earlier complete build, the partition after the second
 round of its closing ECO and the top after the third, in a copy of the repository whose build

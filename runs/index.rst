@@ -505,3 +505,21 @@ the tool's lines, the diagnosis and the fix.
      - 0
      - 0
      - 2,976 um2
+   * - dwc_part, release 1.3 (``release_1_3``)
+     - e8cbb63
+     - empty build folder; GDS, SIGNOFF PASS, release SIGNOFF PASS (faults 8 of 8)
+     - +15.5 ps (sign-off)
+     - 0
+     - +10.3 ps
+     - 0
+     - 0
+     - 5,519 um2
+   * - nylon_dwc, release 1.3 (``release_1_3``)
+     - e8cbb63
+     - empty build folder; GDS, SIGNOFF PASS, release SIGNOFF PASS (faults 8 of 8); flat timing passes; check-views 4.2 ps at SS
+     - +14.8 ps (sign-off)
+     - 0
+     - +2.8 ps
+     - 0
+     - 0
+     - 2,976 um2

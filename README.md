@@ -9,19 +9,18 @@ one hardened partition, `dwc_part`, with 24 SRAM macros in all.
 
 ![nylon_dwc routed](runs/nylon_dwc_route.png)
 
-The routed top of release 1.2 (`runs/release_1_2.rst`): the four partition copies (grey, insides
+The routed top of release 1.3 (`runs/release_1_3.rst`, the same bytes as release 1.2's): the four partition copies (grey, insides
 left out), the top's SRAM macros (orange), its cells (blue) and its M7 signal links (red), drawn by
 `scripts/layout_picture.py` without the M8/M9 power straps.
 
 ## Targets and results
 
-Every figure comes from release 1.2 (`runs/release_1_2.rst`), the layout of the core control's
-pending window of e8cbb63: the partition's flow, ECO stage and views of release 1.1 (b4c2d3e, in
-a build folder that was empty when that release began; none of their inputs changed since), the
-partition's sign-off, the top's flow and both ECO rounds at e8cbb63, and the top's sign-off, the
-own checks, views, `make check-views` and both release runs at df598b3, which adds only the bench's
-new sweep and documents. `signoff` is the project's sign-off command; only its SIGNOFF PASS signs
-a level off.
+Every figure comes from release 1.3 (`runs/release_1_3.rst`), built with `make` in a fresh clone
+whose build folder was empty: the partition's flow, ECO stage and views at 1a22694, and every later
+step (both sign-off runs, the top's flow and ECO rounds, the own checks, views, `make check-views`
+and both release runs) at 93fc353, which adds the bench's timed ERROR check to the RTL of release
+1.2. The build repeated release 1.2's layouts and figures exactly. `signoff` is the project's
+sign-off command; only its SIGNOFF PASS signs a level off.
 
 | Target (SS 0.63 V 100 C, hold also at FF) | Limit | Measured | Source |
 |---|---|---|---|
@@ -54,13 +53,13 @@ a level off.
 
 ## Status
 
-**Release 1.2 (tag `v1.2`): SIGNOFF PASS at both levels in their release runs at df598b3.** It
-lays out e8cbb63, which changes when the core control stops refusing requests after a core reset,
-on the partition of release 1.1. Both levels' sign-off runs passed, the top's record check
-included, so `runs/signoff.csv` stays as recorded for release 1.1. Every own check,
-`make check-views`, `make check-views-drivers`, `make check-sdc-views` and every release fault
-passed. `signoff/pending` is empty. Commits after df598b3 change only documents, run records and
-the layout picture.
+**Release 1.3 (tag `v1.3`): SIGNOFF PASS at both levels in their release runs at 93fc353.** It
+adds to the bench a check of when a write refused by a core reset gets its ERROR, on the RTL of
+release 1.2, and builds both levels again from an empty build folder. Both levels' sign-off runs
+passed, the top's record check included, so `runs/signoff.csv` stays as recorded for release 1.1.
+Every own check, `make check-views`, `make check-views-drivers`, `make check-sdc-views` and every
+release fault passed. `signoff/pending` is empty. Commits after 93fc353 change only documents and
+run records.
 
 Closed:
 
@@ -71,8 +70,12 @@ Closed:
   CORE_RESET clear works normally, while a core reset of any length between a write's address
   phase and the core's answer still gives ERROR (e8cbb63). The `reset_core` run reads `STATUS`
   on each of the first five `clk_ahb` edges after a core reset and writes on the next address
-  phase; it fails on the RTL before e8cbb63 and passes on it (36282fb). The AHB handshake mends of
-  release 1.1 (c25c357) stand, with their sweeps.
+  phase; it fails on the RTL before e8cbb63 and passes on it (36282fb). The same run checks that
+  a write refused by a long core reset ends its data phase with ERROR after exactly four cycles of
+  CORE_RESET, as the plan gives, at 18 points; a slave that answers on the first cycle fails it
+  with 10 errors (93fc353). The AHB handshake mends of release 1.1 (c25c357) stand, with their
+  sweeps. The twelve runs simulate for 12.5 s together in the top's sign-off (13.2 s in the
+  partition's), against the 40 s that `design.json` allows.
 * Staged flow: port buffers at their pins after global placement, the partition's clock entry
   buffer and the top's far-sink buffers in the tree stage, closing ECO stages that read sign-off's
   parasitics, the top's second round estimating from placement. The top's sign-off holds its
@@ -100,23 +103,24 @@ Open:
   yet allow for that. The top's clock slew is 55.9 ps against 60 ps (at `u_skew.pixels[0][8]`), and
   flat timing reads +5.8 ps on the path from `u_part2`'s `tok_ready` into the parser, which the
   top's sign-off on the partition's models reads at no less than +14.8 ps.
-* The partition's closing ECO's router lost access points on pins of untouched nets (DRT-1231) in
-  release 1.1's run, whose layout this release keeps: the stage routed four times. The stage lists
-  those nets and routes again, which costs time but no slack; the cause is not known.
+* The partition's closing ECO's router loses access points on pins of untouched nets (DRT-1231):
+  in this release's run the stage routed four times, as in release 1.1's. The stage lists those
+  nets and routes again, which costs time but no slack; the cause is not known.
 * Known weaknesses for integration (`doc/integration.rst`): the top's models carry no OCV derate
   on setup and hold arcs and read output hold optimistic (192 ps at `ahb_hrdata[10]`); the SRAMs
   have typical views only, so their timing and all power and IR figures are estimates; the scan
   ports have no buffer at their pins; an SDC view holds for its own level's signed-off layout only.
 * Two top mutants and one partition mutant survive, none caught by a test at the ports
   (`doc/verification.rst`). One of them, the row decoder's clock gate held open, is argued from the
-  RTL and not run with and without the mutant.
-* The bench's 12 runs took 35 to 41 s with the build before this release, against the design
-  file's 40 s, and the new sweep adds about a second of simulation to `reset_core` (2.4 s in this
-  sign-off). The bench check passed in both sign-off runs.
-* This release was not built in an empty build folder: the partition's layout and views are
-  release 1.1's. `.ci/run` passed on this machine at 610167a, in a fresh clone with an empty build folder and
-  an empty HOME, in 823 s. The CI service passed last at 8f1ea5c (762 s) and has not run at the
-  commits of this release yet.
+  RTL and not run with and without the mutant. Sign-off's fixed draw holds no mutant at the AHB
+  slave's ERROR count, so the one above was run by hand only.
+* When the ERROR comes is checked only after a long core reset. After a reset that shows
+  CORE_RESET for fewer than four cycles, the slave waits for the core's refusal, and the bench
+  checks only that the write gets ERROR and has no effect. `doc/interface.rst` gives the outcome
+  of such a write, not the length of its data phase, which only the plan states.
+* `.ci/run` passed on this machine at 93fc353, in a fresh clone with an empty build folder and an
+  empty HOME, in 1,242 s beside the layout run. The CI service passed last at 1a22694 (740 s) and
+  has not run at the commits of this release yet.
 
 ## Using the repository
 
